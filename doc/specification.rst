@@ -598,15 +598,62 @@ blocked for rows, cells, wires and the grid on every layer.
   within two rows of it after detailed placement.
 
 Utilization is the standard-cell area without fill plus the macro area, over
-the L. The five macros take 381,800 um2. The first outline, 1,780 by 1,335 um
-with the notch from x = 1,068 and y = 734, has an L of 1,948,400 um2, which at
-52% holds about 631,000 um2 of cells. The RTL places at about 61,000 cells and
-924,000 um2, 69% over that L, so the outline was enlarged, keeping the 4:3
-rectangle and the notch fractions, to 2,080 by 1,560 um (notch from x = 1,248
-and y = 858), where placement reads 50.7% over the L. The sign-off command's
-``utilisation_pct`` divides by the rectangle, which is 1.22 times the L. The
-outline is fixed at RTL freeze from the routed cell area of the first full
-pass, since the clock tree and repair add to the placed area.
+the L. The five macros take 381,829 um2. The sign-off command's
+``utilisation_pct`` divides by the bounding rectangle, which is 1.22 times the
+L, so it reads about 43% when the L is at 52%.
+
+We sized the outline three times, keeping the 4:3 rectangle and the notch
+fractions each time:
+
+.. list-table::
+   :header-rows: 1
+
+   * - outline (um)
+     - notch corner (um)
+     - L of the die (um2)
+     - sized from
+     - over the L
+   * - 1,780 x 1,335
+     - 1,068, 734
+     - 1,948,458
+     - the plan's 32,000 cells
+     - 69% (placed, 32 lanes)
+   * - 2,080 x 1,560
+     - 1,248, 858
+     - 2,660,736
+     - the first placement
+     - 54.2% (routed, first full pass)
+   * - 2,128 x 1,596
+     - 1,276.8, 877.8
+     - 2,784,956
+     - the first full pass's routed cells
+     - 51.6% (routed, frozen pass)
+
+The last row is the frozen outline. The clock tree and repair add 15 to 20% to
+the placed area, so it was sized from routed figures. The first full pass
+routed 1,014,117 um2 of cells, and with the macros that is 1,395,946 um2, which
+needs a core L of 2,684,500 um2 at 52%. An L of area A in a 4:3 rectangle less
+a 0.40 by 0.45 notch has a rectangle of A / 0.82, so the width is
+sqrt(4 / 3 x 2,684,500 / 0.82) = 2,089 um before the core margins. With the
+margins and some room for the tree of the larger die we took 2,128 by
+1,596 um. The notch starts at x = 0.60 x 2,128 = 1,276.8 um and
+y = 0.55 x 1,596 = 877.8 um. The bounding rectangle is 3,396,288 um2 and the
+core L, inside the 9.6 um and 11.34 um margins, is about 2,706,500 um2. The utilization over the L on each
+routed database is measured by ``scripts/check_floorplan.tcl`` and given in the
+README with its run.
+
+Size
+~~~~
+
+The first plan estimated 32,000 placed cells. Trial synthesis and the first
+placement measured about twice that, and the planned size is now about 64,000
+placed cells at 30 lanes (about 50,000 mapped cells without the buffers that
+synthesis inserts). The lane count scales only part of the design. The excess
+lies in the units that it does not scale: the four solver lanes with their
+16 x 16 products and the shared pivot multiplier (about 13,400 cells), the
+picker (about 5,300) and the interpolator with its two banks of 16 taps (about
+7,400). The counts by lane number are in the run record of the lane-count
+trial.
 
 Power grid
 ----------
@@ -615,5 +662,19 @@ Metal1 carries the follow-pin rails, Metal5 horizontal stripes, and TopMetal1
 vertical stripes, which are the block's supply pins. Metal5 runs parallel to
 the rails, so the rails are fed by via stacks where TopMetal1 crosses them, and
 the TopMetal1 pitch sets the rail drop. Metal5 stripes cross each macro's
-Metal4 supply pins. TopMetal2 belongs to the chip. Static IR drop is judged at
-3% per rail with feed points where the chip's TopMetal2 straps would cross.
+Metal4 supply pins. TopMetal2 belongs to the chip.
+
+Static IR drop is judged at 3% per rail with feed points where the chip's
+TopMetal2 straps cross the block's TopMetal1 stripes. We assume straps running
+east to west, 10 um wide, with VDD and VSS in turn at a pitch of 150 um per net
+(VDD at y = 75 + 150 k um and VSS at y = 150 + 150 k um in block coordinates).
+The pitch follows from the TopMetal1 stripes. A stripe is 2.2 um wide, and its
+share of the block's current (about 30 mA over 28 stripes per net) gives about
+0.1 mA a span between two straps. With TopMetal1 at about 0.02 ohm a square, a
+150 um span has 1.4 ohm and drops well under 0.1 mV at its middle, so the
+block's drop is set by the Metal1 rails between the TopMetal1 stripes, not by
+the straps. A 150 um pitch uses a fifth of TopMetal2 for the two nets, and
+leaves the chip room for its own signals. The feed points are written by
+``scripts/feed_points.tcl`` into the sign-off configuration, and the
+integration notes give the same straps to the chip team.
+
