@@ -72,7 +72,8 @@
       "+test=bist",
       "+test=late",
       "+test=config_race",
-      "+test=missed"
+      "+test=missed",
+      "+test=apb_phases"
     ]
   },
   "spec": "doc/specification.rst",

@@ -294,12 +294,48 @@ their accesses take wait states.
 * an address that is not in the table, or with ``apb_paddr[1:0]`` not zero;
 * a write to a read-only register, or to ``HISTORY`` or ``TAP``;
 * an access to a core-domain register that starts while ``rst_n`` is asserted
-  or meets it, in which case ``apb_prdata`` is 0. The APB side sees the core
-  leave reset a few ``apb_clk`` cycles after ``rst_n`` rises, and an access
-  that starts before then also ends with ``apb_pslverr``.
+  or meets it, or that starts before the APB side has seen the core leave
+  reset (Transfers gives the edge). ``apb_prdata`` is then 0.
 
-A write to ``CONFIG`` or ``LOADING`` while an earlier configuration transfer is
-still crossing waits (``apb_pready`` low) until it has crossed.
+Transfers
+~~~~~~~~~
+
+The register file takes a transfer at the rising edge of ``apb_clk`` that ends
+its setup phase, and answers in the access phase. It does not use
+``apb_penable``, and ``apb_pready`` is never high outside an access phase.
+A core-domain access takes at least two wait states, because its acknowledge
+returns through a two-flop synchronizer. So does a write to ``CONFIG`` or
+``LOADING`` while an earlier configuration transfer is still crossing, which
+waits until that transfer has crossed.
+
+Transfers may follow each other with ``apb_psel`` held high, the setup phase of
+one in the cycle after the access phase of the other. Each is then taken
+exactly once and in order, whichever domain its register is in. A write has
+taken effect when the next transfer is decoded, so a read right behind a
+write of the same register returns the new value.
+
+A master may hold an access phase through the end of ``apb_rst_n``, with
+address, direction and data unchanged. The register file then takes it as a
+new transfer at the fifth rising edge of ``apb_clk`` after ``apb_rst_n`` rises.
+Two of these edges pass the reset synchronizer and two refill the crossing
+synchronizers, and a release that meets an edge can add one. The transfer
+completes like any other:
+
+* a read of an APB-domain register returns its reset value, and completes at
+  the sixth edge;
+* a write of an APB-domain register takes effect and completes at the sixth
+  edge, and a write to ``CONFIG`` or ``LOADING`` is then sent to the core like
+  any other, which takes it at its next field sync;
+* a core-domain access is answered normally after its wait states.
+
+After ``rst_n`` has been low for at least 16 ``clk`` cycles, the core half is
+ready at the fifth rising edge of ``clk`` after ``rst_n`` rises. Two of these
+edges pass the reset synchronizer, two carry the APB half's sign that it has
+seen the reset, and the fifth sets the ready flag. The APB half samples the
+flag through two flops, so a core-domain access whose setup phase ends at the
+third rising edge of ``apb_clk`` after that ``clk`` edge, or later, is answered
+normally. One whose setup phase ends earlier gets ``apb_pslverr``. After a shorter reset the core
+half waits until the APB half has seen the reset, which can take longer.
 
 Where requests meet
 -------------------
@@ -351,8 +387,9 @@ Resets alone
 * ``apb_rst_n`` alone: the APB registers take their reset values, which are
   sent to the core's staging registers and become active at the next field
   sync. The core keeps running and the tap link goes on. An access that was in
-  flight is lost with the reset; the first access after the reset is answered
-  normally.
+  flight is lost with the reset, and the first access after the reset is
+  answered normally. Transfers describes an access phase that the master holds
+  through the reset.
 
 A transfer is never accepted while the logic behind its port is in reset:
 ``apb_pready`` stays low during ``apb_rst_n`` and ``tap_valid`` during
