@@ -1,6 +1,9 @@
 source [file join [file dirname [info script]] common.tcl]
 
-load_checkpoint 8_route
+# Each round starts from the routed database or from the previous round.
+set start $::env(ECO_START)
+set result $::env(ECO_RESULT)
+load_checkpoint $start
 set ::clock_tree_built 1
 read_constraints
 set_routing_model
@@ -9,12 +12,12 @@ set block [ord::get_db_block]
 
 # EXTRACTED PARASITICS
 foreach corner {slow fast} {
-  read_spef -corner $corner $build/objects/8_route_$corner.spef
+  read_spef -corner $corner $build/objects/${start}_$corner.spef
 }
 
 # ROUTED FIGURES
 # The violation counts are valid only after a report of the same checks.
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/reports/9_eco.electrical_routed.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/reports/${result}.electrical_routed.txt
 set setup_slack [worst_slack -corner slow -max]
 set hold_slack [worst_slack -corner fast -min]
 set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [sta::max_fanout_violation_count]}]
@@ -33,7 +36,7 @@ puts [format "routed: setup %.3f ns, hold %.3f ns, electrical violations %d, clo
 # NOTHING TO FIX
 if {$setup_slack >= 0 && $hold_slack >= 0 && $electrical == 0 && ![llength $slow_clock_pins]} {
   puts "no violation on the routed design, which is kept as it is"
-  save_checkpoint 9_eco
+  save_checkpoint $result
   exit
 }
 
@@ -67,26 +70,43 @@ global_route -start_incremental
 # SRAM INPUT DRIVERS
 # The extracted wires into the SRAM inputs are slower than the estimate that placement sized their
 # buffers for, and repair here times the wires that it changes without parasitics, so it misses those
-# slews. Every buffer of the two smallest sizes that drives an SRAM input is sized up, ahead of hold repair.
-set stronger [[ord::get_db] findMaster sg13g2_buf_4]
-set sized 0
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+# slews. A buffer of the two smallest sizes that drives an SRAM input is sized up, and a hold delay
+# cell that drives one hands its wire to a buffer beside it. This runs again after hold repair.
+proc strengthen_sram_inputs {round} {
+  set stronger [[ord::get_db] findMaster sg13g2_buf_4]
+  set sized 0
+  set delay_pins {}
+  foreach inst [$::block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
       continue
     }
-    set driver [net_driver [$iterm getNet]]
-    if {$driver ne "" && [string match "*dbITerm*" $driver]
-        && [regexp {^sg13g2_buf_(1|2)$} [[[$driver getInst] getMaster] getName]]} {
-      [$driver getInst] swapMaster $stronger
-      incr sized
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      set driver [net_driver [$iterm getNet]]
+      if {$driver eq "" || ![string match "*dbITerm*" $driver]} {
+        continue
+      }
+      set master [[[$driver getInst] getMaster] getName]
+      if {[regexp {^sg13g2_buf_(1|2)$} $master]} {
+        [$driver getInst] swapMaster $stronger
+        incr sized
+      } elseif {[string match sg13g2_dlygate* $master]} {
+        lappend delay_pins "[$inst getName]/[[$iterm getMTerm] getName]" [[$driver getInst] getLocation]
+      }
     }
   }
+  set index 0
+  foreach {pin location} $delay_pins {
+    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [get_pins $pin] \
+      -location [lmap value $location {ord::dbu_to_microns $value}] \
+      -buffer_name sram_buffer_${::result}_${round}_$index -net_name sram_input_${::result}_${round}_$index
+    incr index
+  }
+  puts "SRAM inputs: $sized buffers sized up, $index delay cells given a buffer"
 }
-puts "SRAM input buffers sized up: $sized"
+strengthen_sram_inputs 0
 
 # CLOCK PIN SLEW
 # The tree leaves a few registers on long branch nets, where the clock edge is slow. Each clock pin
@@ -97,7 +117,7 @@ foreach pin $slow_clock_pins {
   lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] x y
   insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pin \
     -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-    -buffer_name clock_leaf_buffer_$leaves -net_name clock_leaf_$leaves
+    -buffer_name clock_buffer_${result}_$leaves -net_name clock_leaf_${result}_$leaves
   incr leaves
 }
 puts "registers given a clock leaf buffer: $leaves"
@@ -105,6 +125,7 @@ puts "registers given a clock leaf buffer: $leaves"
 repair_design
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin
+strengthen_sram_inputs 1
 
 # Only new and resized cells move in legalization. Repair may have removed some of the others.
 set locked {}
@@ -134,11 +155,11 @@ foreach net [$block getNets] {
   }
 }
 puts "nets to route again: $rerouted"
-global_route -end_incremental -congestion_report_file $build/reports/9_eco.congestion.rpt
+global_route -end_incremental -congestion_report_file $build/reports/${result}.congestion.rpt
 
 # DETAILED ROUTE
 set route_args [list -droute_end_iter $route_end_iteration \
-  -output_drc $build/reports/9_eco.drc.rpt -verbose 1]
+  -output_drc $build/reports/${result}.drc.rpt -verbose 1]
 detailed_route {*}$route_args
 set round 0
 while {[check_antennas] && $round < $antenna_iterations} {
@@ -146,8 +167,8 @@ while {[check_antennas] && $round < $antenna_iterations} {
   detailed_route {*}$route_args
   incr round
 }
-check_antennas -report_file $build/reports/9_eco.antennas.txt
+check_antennas -report_file $build/reports/${result}.antennas.txt
 check_placement -verbose
 
-save_checkpoint 9_eco
-report_stage 9_eco
+save_checkpoint $result
+report_stage $result

@@ -79,7 +79,7 @@ set cts_root_buffer sg13g2_buf_16
 set cts_cluster_size 8
 set cts_cluster_diameter 60
 set cts_buffer_distance 100
-set hold_margin 0.03
+set hold_margin 0.08
 
 # ROUTING
 set congestion_iterations 50
