@@ -16,7 +16,7 @@ SDC := constraints/lambro_ce.sdc
 
 .DELETE_ON_ERROR:
 .PHONY: synth floorplan scan pdn place-global place congestion check-floorplan check-floorplan-fault clean-flow FORCE
-.PHONY: cts route-global route eco finish gds views signoff layout-picture
+.PHONY: cts route-global route eco finish gds views signoff feed-points layout-picture
 
 # CONTENT STAMPS
 # A stamp holds the digests of a stage's inputs and is rewritten only when they change, so a stage
@@ -92,18 +92,32 @@ $(BUILD)/stamps/8_route: FORCE | $(BUILD)/7_route_global.odb
 $(BUILD)/8_route.odb: $(BUILD)/stamps/8_route
 	$(call run_stage,8_route,$(OPENROAD) flow/route_detail.tcl)
 
-# The ECO times the routed design on parasitics extracted from it.
-$(BUILD)/stamps/9_extract: FORCE | $(BUILD)/8_route.odb
+# ECO ROUNDS
+# Each round times its start on parasitics extracted from it. The second round mends what the first
+# round's own repairs missed, because those were timed on new wires without parasitics.
+$(BUILD)/stamps/9_1_extract: FORCE | $(BUILD)/8_route.odb
 	$(call stamp,,$(BUILD)/8_route.odb flow/parasitics.tcl $(FLOW_COMMON))
 
-$(BUILD)/objects/8_route_slow.spef $(BUILD)/objects/8_route_fast.spef &: $(BUILD)/stamps/9_extract
-	$(call run_stage,9_extract,env EXTRACT_STAGE=8_route EXTRACT_STEM=$(BUILD)/objects/8_route $(OPENROAD) flow/parasitics.tcl)
+$(BUILD)/objects/8_route_slow.spef $(BUILD)/objects/8_route_fast.spef &: $(BUILD)/stamps/9_1_extract
+	$(call run_stage,9_1_extract,env EXTRACT_STAGE=8_route EXTRACT_STEM=$(BUILD)/objects/8_route $(OPENROAD) flow/parasitics.tcl)
 
-$(BUILD)/stamps/9_eco: FORCE | $(BUILD)/objects/8_route_slow.spef $(BUILD)/objects/8_route_fast.spef
+$(BUILD)/stamps/9_1_eco: FORCE | $(BUILD)/objects/8_route_slow.spef $(BUILD)/objects/8_route_fast.spef
 	$(call stamp,,$(BUILD)/8_route.odb $(BUILD)/objects/8_route_slow.spef $(BUILD)/objects/8_route_fast.spef flow/eco.tcl $(FLOW_COMMON) $(SDC))
 
+$(BUILD)/9_1_eco.odb: $(BUILD)/stamps/9_1_eco
+	$(call run_stage,9_1_eco,env ECO_START=8_route ECO_RESULT=9_1_eco $(OPENROAD) flow/eco.tcl)
+
+$(BUILD)/stamps/9_2_extract: FORCE | $(BUILD)/9_1_eco.odb
+	$(call stamp,,$(BUILD)/9_1_eco.odb flow/parasitics.tcl $(FLOW_COMMON))
+
+$(BUILD)/objects/9_1_eco_slow.spef $(BUILD)/objects/9_1_eco_fast.spef &: $(BUILD)/stamps/9_2_extract
+	$(call run_stage,9_2_extract,env EXTRACT_STAGE=9_1_eco EXTRACT_STEM=$(BUILD)/objects/9_1_eco $(OPENROAD) flow/parasitics.tcl)
+
+$(BUILD)/stamps/9_eco: FORCE | $(BUILD)/objects/9_1_eco_slow.spef $(BUILD)/objects/9_1_eco_fast.spef
+	$(call stamp,,$(BUILD)/9_1_eco.odb $(BUILD)/objects/9_1_eco_slow.spef $(BUILD)/objects/9_1_eco_fast.spef flow/eco.tcl $(FLOW_COMMON) $(SDC))
+
 $(BUILD)/9_eco.odb: $(BUILD)/stamps/9_eco
-	$(call run_stage,9_eco,$(OPENROAD) flow/eco.tcl)
+	$(call run_stage,9_2_eco,env ECO_START=9_1_eco ECO_RESULT=9_eco $(OPENROAD) flow/eco.tcl)
 
 $(BUILD)/stamps/10_finish: FORCE | $(BUILD)/9_eco.odb
 	$(call stamp,,$(BUILD)/9_eco.odb flow/finish.tcl $(FLOW_COMMON))
@@ -139,15 +153,19 @@ $(BUILD)/final.gds: $(BUILD)/final.odb flow/stream_gds.py
 	  -rd top=lambro_ce -rd out_file=$@ -r flow/stream_gds.py)
 
 # HAND-OFF VIEWS
-# Each timing model is written in a session with its own corner alone, from constraints without the
-# ports' driving cells.
+# Each timing model is written in a session with its own corner alone, from the functional
+# constraints without the ports' driving cells. The abstract and both models are committed under
+# views/, and the sign-off compares them with the ones built here.
 VIEWS := $(BUILD)/views
-VIEW_FILES := $(VIEWS)/lambro_ce.lef $(VIEWS)/lambro_ce.v $(VIEWS)/lambro_ce_slow.lib $(VIEWS)/lambro_ce_fast.lib \
+COMMITTED_VIEWS := lambro_ce.lef lambro_ce_slow.lib lambro_ce_fast.lib
+VIEW_FILES := $(addprefix $(VIEWS)/,$(COMMITTED_VIEWS)) $(VIEWS)/lambro_ce.v \
   $(VIEWS)/lambro_ce_slow.spef $(VIEWS)/lambro_ce_fast.spef $(VIEWS)/lambro_ce_func.sdc $(VIEWS)/lambro_ce_shift.sdc
+
+.PHONY: update-views check-views check-views-fault port-register-clocks
 
 views: $(VIEW_FILES) $(BUILD)/final.gds
 
-$(VIEWS)/lambro_ce.lef: $(BUILD)/final.odb flow/abstract.tcl
+$(VIEWS)/lambro_ce.lef: $(BUILD)/final.odb flow/abstract.tcl $(FLOW_COMMON)
 	@mkdir -p $(VIEWS)
 	$(call run_stage,11_abstract,$(OPENROAD) flow/abstract.tcl)
 
@@ -155,20 +173,45 @@ $(VIEWS)/lambro_ce.v: $(BUILD)/final.v
 	@mkdir -p $(VIEWS)
 	cp $< $@
 
-$(VIEWS)/lambro_ce_slow.spef $(VIEWS)/lambro_ce_fast.spef &: $(BUILD)/final.odb flow/parasitics.tcl
+$(VIEWS)/lambro_ce_slow.spef $(VIEWS)/lambro_ce_fast.spef &: $(BUILD)/final.odb flow/parasitics.tcl $(FLOW_COMMON)
 	@mkdir -p $(VIEWS)
 	$(call run_stage,11_parasitics,env EXTRACT_STAGE=final EXTRACT_STEM=$(VIEWS)/lambro_ce $(OPENROAD) flow/parasitics.tcl)
 
-$(BUILD)/objects/views_func.sdc: constraints/func.sdc $(SDC)
-	@mkdir -p $(dir $@)
-	{ grep -v '^source' constraints/func.sdc; grep -v '^set_driving_cell' $(SDC); } > $@
-
-$(VIEWS)/lambro_ce_%.lib: $(VIEWS)/lambro_ce_%.spef $(BUILD)/objects/views_func.sdc flow/timing_model.tcl
+$(VIEWS)/lambro_ce_%.lib: $(VIEWS)/lambro_ce_%.spef $(BUILD)/final.odb constraints/func.sdc $(SDC) flow/timing_model.tcl $(FLOW_COMMON)
 	$(call run_stage,11_liberty_$*,env VIEW_CORNER=$* $(OPENROAD) flow/timing_model.tcl)
 
-$(VIEWS)/lambro_ce_%.sdc: $(BUILD)/final.odb constraints/%.sdc $(SDC) flow/mode_sdc.tcl
-	@mkdir -p $(VIEWS)
+$(VIEWS)/lambro_ce_%.sdc: $(BUILD)/final.odb $(VIEWS)/lambro_ce_slow.spef $(VIEWS)/lambro_ce_fast.spef constraints/%.sdc $(SDC) \
+  flow/mode_sdc.tcl $(FLOW_COMMON)
 	$(call run_stage,11_sdc_$*,env VIEW_MODE=$* $(OPENROAD) flow/mode_sdc.tcl)
+
+# The committed copies are refreshed only on request, after the built views have passed their check.
+update-views: check-views
+	@mkdir -p views
+	cp $(addprefix $(VIEWS)/,$(COMMITTED_VIEWS)) views/
+
+# The sign-off compares the committed views with these, so they are built first.
+signoff: views
+
+# VIEWS CHECK
+check-views: $(addprefix $(VIEWS)/,$(COMMITTED_VIEWS))
+	VIEW_DIR=$(VIEWS) $(OPENROAD) scripts/check_views.tcl
+
+# The check must fail on copies with a wrong size, the notch closed in the OVERLAP shape, a pin on a
+# face of the notch, a port dropped from one model and a bus narrowed in the other, and name each fault.
+check-views-fault: $(addprefix $(VIEWS)/,$(COMMITTED_VIEWS))
+	@rm -rf $(BUILD)/views_fault
+	tclsh tests/cases/views_fault/plant.tcl $(VIEWS) $(BUILD)/views_fault/views
+	@if VIEW_DIR=$(BUILD)/views_fault/views $(OPENROAD) scripts/check_views.tcl \
+	    > $(BUILD)/views_fault/check.log 2>&1; then \
+	  echo "the views check passed planted faults"; exit 1; fi
+	@while read -r pattern; do \
+	  grep -e "$$pattern" $(BUILD)/views_fault/check.log || { echo "not reported: $$pattern"; exit 1; }; \
+	done < tests/cases/views_fault/expected.txt
+	@echo "the views check failed on the planted faults, as it must"
+
+# PORT REGISTER CLOCKS
+port-register-clocks: $(BUILD)/final.odb $(VIEWS)/lambro_ce_slow.spef $(VIEWS)/lambro_ce_fast.spef
+	$(OPENROAD) scripts/port_register_clocks.tcl
 
 # SIGN-OFF
 # The whole sign-off reads the synthesized netlist, the final database and the GDS.
@@ -176,6 +219,10 @@ SIGNOFF_OUT ?= build/signoff/full
 
 signoff: $(BUILD)/1_synth.v $(BUILD)/final.odb $(BUILD)/final.gds
 	signoff run signoff/lambro_ce.toml -j 8 --out $(SIGNOFF_OUT)
+
+# The IR-drop check feeds each rail where the chip's TopMetal2 straps cross its TopMetal1 stripes.
+feed-points: $(BUILD)/4_pdn.odb scripts/feed_points.tcl
+	FEED_ODB=$(BUILD)/4_pdn.odb FEED_TOML=signoff/lambro_ce.feeds.toml $(OPENROAD) scripts/feed_points.tcl
 
 # LAYOUT PICTURES
 layout-picture: $(BUILD)/5_place.odb $(BUILD)/final.gds

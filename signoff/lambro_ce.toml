@@ -1,4 +1,4 @@
-include = "signoff/lambro_ce.limits.toml"
+include = ["signoff/lambro_ce.limits.toml", "signoff/lambro_ce.feeds.toml"]
 design = "design.json"
 patience = 3
 
@@ -61,3 +61,16 @@ reason = "held unchanged while the handshake is busy, and loaded by the receivin
 what = "unread_input"
 names = ["apb_penable", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
 reason = "the register file keeps its own setup and access state from apb_psel and answers with apb_pready, so apb_penable adds nothing; write data bits 22 to 31 fall in reserved fields of every register"
+
+# HAND-OFF VIEWS
+[[rebuilt]]
+committed = "views/lambro_ce.lef"
+built = "build/lambro_ce/views/lambro_ce.lef"
+
+[[rebuilt]]
+committed = "views/lambro_ce_slow.lib"
+built = "build/lambro_ce/views/lambro_ce_slow.lib"
+
+[[rebuilt]]
+committed = "views/lambro_ce_fast.lib"
+built = "build/lambro_ce/views/lambro_ce_fast.lib"
