@@ -185,7 +185,7 @@ derates cancel. The skew is the spread of that delay over the registers of one
 interface. ``scripts/port_register_clocks.tcl`` (``make
 port-register-clocks``) measures both on the final database with the views'
 extracted parasitics at each corner. The figures below are from the final
-database of the full flow run with two ECO rounds:
+database of the signed-off closure build (flow of commit 7059d12):
 
 .. list-table::
    :header-rows: 1
@@ -457,6 +457,19 @@ Resets, BIST and scan
   reset ports, and ``scan_en`` also opens every clock gate. Chains 0 to 14 are
   clocked by ``clk`` and chain 15 by ``apb_clk``, and each runs from
   ``scan_in[n]`` to ``scan_out[n]``.
+
+Cycles per estimate
+-------------------
+
+The bench's sustained workload run times each estimate from the last
+captured symbol of its field to ``apb_irq``. In the closure run's bench
+(commit 7059d12) its six estimates took 21,535, 21,920, 21,956, 21,867,
+21,872 and 21,954 cycles, a mean of 21,851 and a maximum of 21,956, against
+the limit of 25,000. The run alternates the field polarity, so both
+polarities of the reference's middle PN63 are among them. ``ESTIMATE_CYCLES``
+gives each estimate's count in the chip, 11 or 12 cycles less, because it
+stops at completion in the core domain and ``apb_irq`` follows through the
+crossing.
 
 Tap delay register K
 --------------------

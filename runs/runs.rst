@@ -86,3 +86,25 @@ without fill.
      - 63,882
      - 1,012,660
      - first_full_pass.rst
+   * - full1
+     - d602187 with the ECO's first names
+     - whole sign-off run, 2,128 x 1,596 um
+     - +0.148
+     - 0
+     - +0.080
+     - 0
+     - 0
+     - 64,616
+     - 1,022,315
+     - closure.rst
+   * - closure
+     - 7059d12
+     - whole sign-off run, SIGNOFF PASS
+     - +0.148
+     - 0
+     - +0.080
+     - 0
+     - 0
+     - 64,616
+     - 1,022,315
+     - closure.rst
