@@ -17,9 +17,10 @@ Release 1.0. The block is **signed off**. The whole `make signoff` on the
 closure build gave `SIGNOFF PASS lambro_ce: 30 passed; not applicable:
 frozen, levels, faults, record`, and the project's own checks passed on the
 same build. That build was made from an empty `build/` by the flow of commit
-7059d12, which the later commits have not changed. Every figure below comes
-from that run (`runs/closure.rst` has the record, `runs/signoff.csv` its
-figures), except where the run column says otherwise.
+7059d12, which the later commits have not changed. `signoff run --release` on
+the same build then gave `SIGNOFF PASS lambro_ce: 31 passed`, with its figures
+within the record. Every figure below comes from the closure run
+(`runs/closure.rst` has the record, `runs/signoff.csv` its figures).
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -27,7 +28,7 @@ figures), except where the run column says otherwise.
 | hold slack, fast corner, func and shift | >= 0 | +0.080 ns | closure |
 | outline | 2,128 x 1,596 um frozen, at most 3,396,300 um2 | 2,128 x 1,596 um, 3,396,288 um2 | closure |
 | utilization over the L | 52% | 51.9% (`scripts/check_floorplan.tcl` on the final database) | closure |
-| placed cells | about 64,000 planned (first estimate 32,000) | 64,616 | closure |
+| placed cells | about 64,000 planned, corrected from the first estimate of 32,000 after trial synthesis | 64,616 (49,863 mapped cells without synthesis buffers); the solver lanes, picker and interpolator, which the lane count does not scale, hold the excess | closure |
 | signals on Metal1 to Metal5, grid on Metal5 and TopMetal1 | | no signal wire on TopMetal1 or TopMetal2 | closure |
 | static IR drop per rail, fed at the chip's TopMetal2 straps | at most 3% | 0.13% VDD, 0.11% VSS | closure |
 | router violations, antennas | 0 | 0, 0 | closure |
