@@ -9,7 +9,9 @@ export TMPDIR := /tmp
 OPENROAD := openroad -no_init -exit -threads 8
 # The congestion map is read from the router's grid, which only the GUI's heat map exposes.
 OPENROAD_OFFSCREEN := env QT_QPA_PLATFORM=offscreen openroad -gui -no_init -threads 8 flow/offscreen.tcl
-YOSYS := yosys -q
+# Synthesis runs on one thread and without address randomization, because both change the order in
+# which Yosys visits cells, and so the netlist, from run to run.
+YOSYS := env YOSYS_MAX_THREADS=1 setarch -R yosys -q
 TOOLS := $(shell yosys -V; openroad -version)
 FLOW_COMMON := flow/settings.tcl flow/common.tcl
 SDC := constraints/lambro_ce.sdc
@@ -39,7 +41,7 @@ endef
 
 # STAGES
 $(BUILD)/stamps/1_synth: FORCE
-	$(call stamp,$(RTL_FILES),flow/synth.tcl flow/settings.tcl $(RTL_FILES) $(FLOW_HOME)/scripts/abc_area.script)
+	$(call stamp,$(YOSYS) $(RTL_FILES),flow/synth.tcl flow/settings.tcl $(RTL_FILES) $(FLOW_HOME)/scripts/abc_area.script)
 
 $(BUILD)/1_synth.v: $(BUILD)/stamps/1_synth
 	$(call run_stage,1_synth,$(YOSYS) -l $(BUILD)/logs/1_synth.yosys.log -c flow/synth.tcl)
