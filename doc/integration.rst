@@ -185,7 +185,7 @@ derates cancel. The skew is the spread of that delay over the registers of one
 interface. ``scripts/port_register_clocks.tcl`` (``make
 port-register-clocks``) measures both on the final database with the views'
 extracted parasitics at each corner. The figures below are from the final
-database of the signed-off closure build (flow of commit 7059d12):
+database of the release build, a clean checkout of commit 94b0a06:
 
 .. list-table::
    :header-rows: 1
@@ -202,130 +202,130 @@ database of the signed-off closure build (flow of commit 7059d12):
      - ``sym_*``
      - slow
      - 16
-     - 2.536
-     - 2.663
-     - 2.675
-     - 0.140
+     - 2.511
+     - 2.622
+     - 2.692
+     - 0.181
    * - ``clk``
      - ``sym_*``
      - fast
      - 16
-     - 1.112
-     - 1.166
+     - 1.114
+     - 1.160
+     - 1.193
+     - 0.078
+   * - ``clk``
+     - ``tap_*``
+     - slow
+     - 156
+     - 2.623
+     - 2.658
+     - 2.680
+     - 0.057
+   * - ``clk``
+     - ``tap_*``
+     - fast
+     - 156
+     - 1.157
      - 1.174
-     - 0.062
-   * - ``clk``
-     - ``tap_*``
-     - slow
-     - 156
-     - 2.557
-     - 2.685
-     - 2.706
-     - 0.149
-   * - ``clk``
-     - ``tap_*``
-     - fast
-     - 156
-     - 1.126
-     - 1.181
-     - 1.195
-     - 0.069
+     - 1.192
+     - 0.035
    * - ``clk``
      - ``bist_*``
      - slow
      - 208
-     - 2.513
-     - 2.666
-     - 2.695
-     - 0.182
+     - 2.483
+     - 2.626
+     - 2.660
+     - 0.177
    * - ``clk``
      - ``bist_*``
      - fast
      - 208
-     - 1.100
+     - 1.096
+     - 1.159
+     - 1.188
+     - 0.092
+   * - ``clk``
+     - ``scan_*`` (chains 0 to 14)
+     - slow
+     - 15
+     - 2.591
+     - 2.645
+     - 2.679
+     - 0.088
+   * - ``clk``
+     - ``scan_*`` (chains 0 to 14)
+     - fast
+     - 15
+     - 1.148
      - 1.170
-     - 1.187
-     - 0.087
+     - 1.190
+     - 0.042
    * - ``clk``
-     - ``scan_*`` (chains 0 to 14)
+     - all port registers
      - slow
-     - 15
-     - 2.657
-     - 2.687
-     - 2.768
-     - 0.110
+     - 395
+     - 2.483
+     - 2.639
+     - 2.692
+     - 0.209
    * - ``clk``
-     - ``scan_*`` (chains 0 to 14)
+     - all port registers
      - fast
-     - 15
+     - 395
+     - 1.096
      - 1.165
-     - 1.182
-     - 1.225
-     - 0.061
-   * - ``clk``
-     - all port registers
-     - slow
-     - 395
-     - 2.513
-     - 2.674
-     - 2.768
-     - 0.254
-   * - ``clk``
-     - all port registers
-     - fast
-     - 395
-     - 1.100
-     - 1.174
-     - 1.225
-     - 0.125
+     - 1.193
+     - 0.097
    * - ``apb_clk``
      - ``apb_*``
      - slow
      - 96
-     - 0.424
+     - 0.419
      - 0.432
-     - 0.439
-     - 0.014
+     - 0.440
+     - 0.021
    * - ``apb_clk``
      - ``apb_*``
      - fast
      - 96
-     - 0.183
+     - 0.177
      - 0.189
-     - 0.195
-     - 0.012
+     - 0.197
+     - 0.020
    * - ``apb_clk``
      - ``scan_*`` (chain 15)
      - slow
      - 1
-     - 0.430
-     - 0.430
-     - 0.430
+     - 0.439
+     - 0.439
+     - 0.439
      - 0.000
    * - ``apb_clk``
      - ``scan_*`` (chain 15)
      - fast
      - 1
-     - 0.187
-     - 0.187
-     - 0.187
+     - 0.197
+     - 0.197
+     - 0.197
      - 0.000
    * - ``apb_clk``
      - all port registers
      - slow
-     - 97
-     - 0.424
+     - 96
+     - 0.419
      - 0.432
-     - 0.439
-     - 0.014
+     - 0.440
+     - 0.021
    * - ``apb_clk``
      - all port registers
      - fast
-     - 97
-     - 0.183
+     - 96
+     - 0.177
      - 0.189
-     - 0.195
-     - 0.012
+     - 0.197
+     - 0.020
 
 The Liberty models carry the whole tree's insertion delay on ``clk`` and
 ``apb_clk`` as their clock tree path arcs, and fold it into every setup, hold
@@ -463,7 +463,7 @@ Cycles per estimate
 
 The bench's sustained workload run times each estimate from the last
 captured symbol of its field to ``apb_irq``. In the closure run's bench
-(commit 7059d12) its six estimates took 21,535, 21,920, 21,956, 21,867,
+(commit 7059d12) and in the release run (commit 94b0a06) its six estimates took 21,535, 21,920, 21,956, 21,867,
 21,872 and 21,954 cycles, a mean of 21,851 and a maximum of 21,956, against
 the limit of 25,000. The run alternates the field polarity, so both
 polarities of the reference's middle PN63 are among them. ``ESTIMATE_CYCLES``

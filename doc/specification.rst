@@ -627,7 +627,7 @@ fractions each time:
      - 1,276.8, 877.8
      - 2,784,956
      - the first full pass's routed cells
-     - 51.9% (routed, closure run)
+     - 52.0% (routed, release run)
 
 The last row is the frozen outline. The clock tree and repair add 15 to 20% to
 the placed area, so it was sized from routed figures. The first full pass

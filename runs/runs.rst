@@ -108,3 +108,14 @@ without fill.
      - 64,616
      - 1,022,315
      - closure.rst
+   * - release
+     - 94b0a06, clean checkout in another folder
+     - whole sign-off run, SIGNOFF PASS after its views were committed
+     - +0.165
+     - 0
+     - +0.081
+     - 0
+     - 0
+     - 65,169
+     - 1,023,347
+     - closure.rst
