@@ -5,7 +5,7 @@ include flow/flow.mk
 SIGNOFF_CONFIG := signoff/lambro_ce.toml
 SIGNOFF := signoff run $(SIGNOFF_CONFIG) -j 8
 
-.PHONY: ci model-test bench function early reset-check check-scan check-scan-fault
+.PHONY: ci model-test bench function early reset-check check-scan check-scan-fault synthesis-repeat
 
 # VERIFICATION
 model-test:
@@ -23,6 +23,11 @@ reset-check:
 early: $(BUILD)/5_1_place_global.odb
 	$(SIGNOFF) --early $(BUILD)/5_1_place_global.odb --out build/signoff/early
 
+# SYNTHESIS REPEAT CHECK
+# Synthesis again from a copy of the checkout at a path of another length must give the same netlist.
+synthesis-repeat: $(BUILD)/1_synth.v
+	scripts/synthesis_repeat.sh $(BUILD)/1_synth.v
+
 # SCAN SHIFT CHECK
 check-scan: $(BUILD)/$(CHECK_STAGE).odb
 	scripts/scan_shift_check.sh $(BUILD)/$(CHECK_STAGE).odb
@@ -38,9 +43,10 @@ ci:
 	$(MAKE) function
 	$(MAKE) reset-check
 	$(MAKE) place-global
+	$(MAKE) synthesis-repeat
 	$(MAKE) early
 	$(MAKE) check-floorplan CHECK_STAGE=5_1_place_global
 	$(MAKE) check-floorplan-fault CHECK_STAGE=5_1_place_global
 	$(MAKE) check-scan CHECK_STAGE=5_1_place_global
 	$(MAKE) check-scan-fault CHECK_STAGE=5_1_place_global
-	@echo "ci: 9 passed, 0 failed"
+	@echo "ci: 10 passed, 0 failed"

@@ -9,10 +9,7 @@ export TMPDIR := /tmp
 OPENROAD := openroad -no_init -exit -threads 8
 # The congestion map is read from the router's grid, which only the GUI's heat map exposes.
 OPENROAD_OFFSCREEN := env QT_QPA_PLATFORM=offscreen openroad -gui -no_init -threads 8 flow/offscreen.tcl
-# Synthesis runs on one thread and without address randomization, because both change the order in
-# which Yosys visits cells, and so the netlist, from run to run. The netlist still follows the
-# checkout's path, which moves the same order.
-YOSYS := env YOSYS_MAX_THREADS=1 setarch -R yosys -q
+YOSYS := yosys -q
 TOOLS := $(shell yosys -V; openroad -version)
 FLOW_COMMON := flow/settings.tcl flow/common.tcl
 SDC := constraints/lambro_ce.sdc

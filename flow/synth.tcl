@@ -15,9 +15,7 @@ foreach macro $macros {
 }
 
 # ELABORATION
-# Parsing runs on one thread, because parallel parsing reorders the cells and so changes the netlist
-# from run to run.
-read_slang --threads 1 --top $top --keep-hierarchy --ignore-assertions {*}$::env(RTL_FILES)
+read_slang --top $top --keep-hierarchy --ignore-assertions {*}$::env(RTL_FILES)
 hierarchy -check -top $top
 
 # REGISTER NAMES
@@ -28,13 +26,18 @@ setattr -set keep 1 {lce_lag_lane*/t:$*dff*} {lce_solver_lane*/t:$*dff*}
 opt_clean
 techmap {t:$*dff*} {t:$*dffe*} {t:$*adff*}
 opt_clean
+# splitnets creates the single-bit wires in the order of the old wires' addresses in memory, which
+# follow the process's environment and the checkout's path, and every later pass visits the wires in
+# that order. Each splitnets is therefore followed by sort, which puts wires and cells in name order.
 splitnets
+sort
 yosys rename -wire -suffix _reg {t:$_*DFF*}
 
 # GENERIC SYNTHESIS
 synth -flatten -top $top -noabc
 opt_clean -purge
 splitnets
+sort
 yosys rename -wire -suffix _reg t:*DFF*
 
 # TECHNOLOGY MAPPING
@@ -57,6 +60,7 @@ setundef -zero
 abc -script $::env(FLOW_HOME)/scripts/abc_area.script -liberty $cell_lib {*}$dont_use_args -constr $constraints -D 8695
 
 splitnets
+sort
 opt_clean -purge
 hilomap -singleton -hicell sg13g2_tiehi L_HI -locell sg13g2_tielo L_LO
 insbuf -buf sg13g2_buf_1 A X
