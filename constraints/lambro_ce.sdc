@@ -1,8 +1,12 @@
 # MODE
-if {![info exists SIGNOFF_MODE]} {
+# The flow reads these constraints without a mode, and then times the functional clocks with the scan
+# controls free, so that shift paths get hold repair too.
+set flow_constraints [expr {![info exists SIGNOFF_MODE]}]
+if {$flow_constraints} {
   set SIGNOFF_MODE func
 }
-set clk_period [dict get {func 8.695 shift 40.0} $SIGNOFF_MODE]
+set clk_periods {func 8.695 shift 40.0}
+set clk_period [dict get $clk_periods $SIGNOFF_MODE]
 set apb_period [dict get {func 20.0 shift 40.0} $SIGNOFF_MODE]
 
 # CLOCKS
@@ -57,6 +61,9 @@ set_load -pin_load 0.020 $core_scan_outputs
 set_load -pin_load 0.020 $apb_scan_outputs
 
 set_max_fanout 8 [current_design]
+# A data edge takes at most an eighth of the core period (1.09 ns), rounded down to 1.0 ns, so that no
+# net spends a large part of the cycle between levels (Lambro-CE specification, Timing budgets).
+set_max_transition 1.0 [current_design]
 
 # CORE CLOCK INTERFACES
 source /opt/signoff/sdc.tcl
@@ -83,6 +90,16 @@ set_output_delay {*}$core_reference -min 0.0 $core_scan_outputs
 # The scan controls are referenced to clk alone, so their paths into the APB domain fall under the crossing bound.
 set_input_delay {*}$core_reference -max $core_scan_delay $scan_controls
 set_input_delay {*}$core_reference -min 0.0 $scan_controls
+if {$flow_constraints} {
+  # scan_en and scan_mode are held at 0 in functional use and change only in scan test, where both
+  # clocks run at the shift period and the tester drives them a quarter period after a clk edge
+  # (Lambro-CE specification, Scan test). They must settle by the next edge of the shift clock, not
+  # within a functional period. The modes that sign-off judges hold both by case analysis, so this
+  # applies to the flow alone.
+  set shift_period [dict get $clk_periods shift]
+  set_input_delay {*}$core_reference -max [expr {0.25 * $shift_period}] $scan_controls
+  set_max_delay $shift_period -ignore_clock_latency -from $scan_controls
+}
 
 # APB CLOCK INTERFACES
 set apb_reference [at_mean_arrival apb_clk]

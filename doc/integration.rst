@@ -457,6 +457,15 @@ Resets, BIST and scan
   reset ports, and ``scan_en`` also opens every clock gate. Chains 0 to 14 are
   clocked by ``clk`` and chain 15 by ``apb_clk``, and each runs from
   ``scan_in[n]`` to ``scan_out[n]``.
+* Scan test has no at-speed capture. The capture pulse comes on each
+  domain's own clock at the 40 ns test period (``clk`` for chains 0 to 14,
+  ``apb_clk`` for chain 15), with ``scan_en`` low and ``scan_mode`` high.
+* Drive ``scan_en`` and ``scan_mode`` at most 10 ns after a ``clk`` edge in
+  test. The block lets each settle at every flop, clock gate and reset bypass
+  by the next edge, 40 ns after the first, and the flow closes them to that
+  bound. Sign-off's modes hold both by case analysis, so neither the shift
+  mode's SDC nor the timing models time a change of either: the chip's scan
+  timing should bound them the same way.
 
 Cycles per estimate
 -------------------

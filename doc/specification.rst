@@ -520,6 +520,24 @@ Clock gates (``lce_clock_gate`` around sg13g2_slgcp_1, test enable on
 ``scan_en``) stop the lag lanes, the picker and the solver lanes while they are
 idle. SRAM clocks are not gated.
 
+Scan test
+---------
+
+Scan test has no at-speed capture. Both clocks run at the shift period of
+40 ns throughout the test, and each domain's clock also gives the capture
+pulse: ``clk`` captures chains 0 to 14 and ``apb_clk`` captures chain 15, with
+``scan_en`` low and ``scan_mode`` still high for the capture cycle.
+``scan_mode`` stays high for the whole test.
+
+The tester drives ``scan_en`` (and ``scan_mode``) a quarter of the shift
+period, 10 ns, after a ``clk`` edge, and each must settle at every scan flop,
+every clock gate's test enable and the reset bypass by the next edge, so 30 ns
+later. In functional use both are held at 0 and never time. Sign-off's two
+modes hold them by case analysis (0 in ``func``, 1 in ``shift``) and so never
+time a change of either; the flow's own constraints leave them free, so that
+shift paths get hold repair, and bound them from the port by that 40 ns edge
+at the 10 ns input delay.
+
 Timing budgets
 --------------
 
@@ -550,6 +568,13 @@ Timing budgets
    * - crossings between ``clk`` and ``apb_clk``
      - at most 8 ns of data delay
      - synchronizers and held data only
+
+Every data and clock net has a transition limit of 1.0 ns at both corners,
+set in the constraints for the whole block. It is an eighth of the core
+period (1.09 ns), rounded down: a slow edge then costs a path at most about
+an eighth of a cycle, and stays well inside the range over which the cell
+library characterizes input transitions (up to 2.5 ns). The library's own
+limit of 2.5 ns would let an edge take over a quarter of the period.
 
 The estimate takes ceil(768 / LANES) passes of 727 + LANES cycles. ``LANES``
 is 30, set from the first synthesis (the run record of the lane-count trial
