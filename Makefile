@@ -5,7 +5,7 @@ include flow/flow.mk
 SIGNOFF_CONFIG := signoff/lambro_ce.toml
 SIGNOFF := signoff run $(SIGNOFF_CONFIG) -j 8
 
-.PHONY: ci model-test bench function early reset-check check-scan check-scan-fault synthesis-repeat
+.PHONY: ci model-test bench function early reset-check check-scan check-scan-fault synthesis-repeat tie-loads tie-loads-fault timing-excerpt
 
 # VERIFICATION
 model-test:
@@ -27,6 +27,25 @@ early: $(BUILD)/5_1_place_global.odb
 # Synthesis again from a copy of the checkout at a path of another length must give the same netlist.
 synthesis-repeat: $(BUILD)/1_synth.v
 	scripts/synthesis_repeat.sh $(BUILD)/1_synth.v
+
+# TIMING EXCERPTS
+# The slowest data transitions and the worst setup path of each mode, on the hand-off parasitics.
+timing-excerpt: $(BUILD)/final.odb $(VIEWS)/lambro_ce_slow.spef $(VIEWS)/lambro_ce_fast.spef
+	VIEW_MODE=func $(OPENROAD) scripts/timing_excerpt.tcl > $(BUILD)/logs/timing_func.log
+	VIEW_MODE=shift $(OPENROAD) scripts/timing_excerpt.tcl > $(BUILD)/logs/timing_shift.log
+
+# TIE CELLS BY THE PINS THEY DRIVE
+tie-loads: $(BUILD)/$(CHECK_STAGE).odb
+	TIE_ODB=$(BUILD)/$(CHECK_STAGE).odb TIE_REPORT=$(BUILD)/reports/tie_loads.txt \
+	  openroad -no_init -exit scripts/tie_loads.tcl
+
+# The count must fail on a copy in which one tie cell drives nothing.
+tie-loads-fault: $(BUILD)/$(CHECK_STAGE).odb
+	@if TIE_FAULT=1 TIE_ODB=$(BUILD)/$(CHECK_STAGE).odb TIE_REPORT=$(BUILD)/reports/tie_loads_fault.txt \
+	    openroad -no_init -exit scripts/tie_loads.tcl > $(BUILD)/logs/tie_loads_fault.log 2>&1; then \
+	  echo "the tie count passed a tie cell that drives nothing"; exit 1; fi
+	@grep "drives nothing" $(BUILD)/logs/tie_loads_fault.log
+	@echo "the tie count failed on the planted fault, as it must"
 
 # SCAN SHIFT CHECK
 check-scan: $(BUILD)/$(CHECK_STAGE).odb

@@ -136,10 +136,10 @@ foreach {name master} $unchanged {
     lappend locked $inst
   }
 }
+# They stay locked through antenna repair too, whose legalization of its diodes may otherwise move
+# them onto a resized neighbour.
 detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
+check_placement -verbose
 
 set rerouted 0
 foreach net [$block getNets] {
@@ -168,6 +168,9 @@ while {[check_antennas] && $round < $antenna_iterations} {
   incr round
 }
 check_antennas -report_file $build/reports/${result}.antennas.txt
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 check_placement -verbose
 
 save_checkpoint $result

@@ -55,6 +55,47 @@ foreach {cell port} {sg13g2_tielo L_LO sg13g2_tiehi L_HI} {
   repair_tie_fanout $library/$cell/$port
 }
 
+# Each reset pin then has a tie-high cell of its own, some 4,900 cells and over 1% of the L. The reset
+# pins of one register's bits share a tie instead, in bit order and at most the kit's fanout limit to
+# a tie, since a register's bits are placed side by side.
+set tie_fanout 8
+set registers [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "sg13g2_tiehi"} {
+    continue
+  }
+  set loads [net_loads [[$inst findITerm L_HI] getNet]]
+  if {[llength $loads] != 1 || [[[lindex $loads 0] getMTerm] getName] ne "RESET_B"} {
+    continue
+  }
+  set flop [string map {\\ {}} [[[lindex $loads 0] getInst] getName]]
+  if {![regexp {^(.*)\[(\d+)\]_reg$} $flop -> register bit]} {
+    set register $flop
+    set bit 0
+  }
+  dict lappend registers $register [list $bit $inst [lindex $loads 0]]
+}
+set ties_before 0
+set ties_after 0
+dict for {register bits} $registers {
+  set bits [lsort -integer -index 0 $bits]
+  incr ties_before [llength $bits]
+  for {set first 0} {$first < [llength $bits]} {incr first $tie_fanout} {
+    set group [lrange $bits $first [expr {$first + $tie_fanout - 1}]]
+    set shared [[[lindex $group 0 1] findITerm L_HI] getNet]
+    foreach entry [lrange $group 1 end] {
+      lassign $entry bit tie load
+      set old [$load getNet]
+      $load disconnect
+      $load connect $shared
+      odb::dbInst_destroy $tie
+      odb::dbNet_destroy $old
+    }
+    incr ties_after
+  }
+}
+puts "reset pins tied high: $ties_before, tie-high cells for them: $ties_after"
+
 set buffers {}
 foreach inst [$block getInsts] {
   if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
