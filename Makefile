@@ -44,7 +44,7 @@ tie-loads-fault: $(BUILD)/$(CHECK_STAGE).odb
 	@if TIE_FAULT=1 TIE_ODB=$(BUILD)/$(CHECK_STAGE).odb TIE_REPORT=$(BUILD)/reports/tie_loads_fault.txt \
 	    openroad -no_init -exit scripts/tie_loads.tcl > $(BUILD)/logs/tie_loads_fault.log 2>&1; then \
 	  echo "the tie count passed a tie cell that drives nothing"; exit 1; fi
-	@grep "drives nothing" $(BUILD)/logs/tie_loads_fault.log
+	@grep "has no output net" $(BUILD)/logs/tie_loads_fault.log
 	@echo "the tie count failed on the planted fault, as it must"
 
 # SCAN SHIFT CHECK

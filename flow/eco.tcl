@@ -136,10 +136,22 @@ foreach {name master} $unchanged {
     lappend locked $inst
   }
 }
-# They stay locked through antenna repair too, whose legalization of its diodes may otherwise move
-# them onto a resized neighbour.
+# The legalizer can leave a resized cell overlapping a locked neighbour while reporting no failure.
+# Placement is therefore checked at once, and if it fails, legalized again with every cell free; the
+# nets of every cell that moved are routed again below.
 detailed_placement
-check_placement -verbose
+if {[catch {check_placement -verbose} message]} {
+  puts "legalization with unchanged cells locked failed its check ($message), so it runs again with every cell free"
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  set locked {}
+  detailed_placement
+  check_placement -verbose
+}
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 
 set rerouted 0
 foreach net [$block getNets] {
@@ -168,9 +180,6 @@ while {[check_antennas] && $round < $antenna_iterations} {
   incr round
 }
 check_antennas -report_file $build/reports/${result}.antennas.txt
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
 check_placement -verbose
 
 save_checkpoint $result

@@ -92,28 +92,33 @@ commit 57fcfa1.
      - plain ``yosys``
      - both equal to the above
 
-Two clean clones of commit dcd5f2b, at ``/var/cache/lambro_ce/diag/exp/p1``
+Two clean clones of commit 02b6575, at ``/var/cache/lambro_ce/diag/exp/p1``
 (32 characters, build folder ``build/lambro_ce``) and at a path of 72
-characters (build folder ``placement_run/x``), each ran ``make place`` from an empty build
-folder. Every database through detailed placement was equal byte for byte:
+characters (build folder ``placement_run/x``), each ran ``make place`` from an
+empty build folder. Every database through detailed placement was equal byte
+for byte, and equal to the working checkout's own build of the same commit
+(``/work/main``, build folder ``build/tieshare``):
 
 .. list-table::
    :header-rows: 1
 
    * - file
-     - sha256 (first 16), both checkouts
+     - sha256 (first 16), all three builds
    * - ``1_synth.v``
      - b55986a4c1daeb0e
    * - ``2_floorplan.odb``
-     - db09c5fac45bde70
+     - e96cd2e275905afc
    * - ``3_scan.odb``
-     - 20e26ccd4fcbac34
+     - 34dd8e27611e3e2b
    * - ``4_pdn.odb``
-     - 1e49f26a27b9faa6
+     - a7fa85051429656f
    * - ``5_1_place_global.odb``
-     - 4a133a6839fec48d
+     - c69404eb5fe35b9b
    * - ``5_place.odb``
-     - 9d4c8b7db5156fb2
+     - 8c250a0f9ea38299
+
+The same experiment at commit dcd5f2b, before the tie cells were shared, had
+also given equal databases through detailed placement at both paths.
 
 The new netlist has 105,366 cells (54,660 of them buffers, which the
 floorplan removes), against 103,691 for release 1.0's netlist at
