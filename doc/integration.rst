@@ -202,130 +202,130 @@ database of the release build, a clean checkout of commit 94b0a06:
      - ``sym_*``
      - slow
      - 16
-     - 2.511
-     - 2.622
-     - 2.692
-     - 0.181
+     - 2.603
+     - 2.618
+     - 2.625
+     - 0.022
    * - ``clk``
      - ``sym_*``
      - fast
      - 16
-     - 1.114
-     - 1.160
-     - 1.193
-     - 0.078
+     - 1.147
+     - 1.155
+     - 1.158
+     - 0.011
    * - ``clk``
      - ``tap_*``
      - slow
      - 156
-     - 2.623
-     - 2.658
-     - 2.680
+     - 2.641
+     - 2.662
+     - 2.698
      - 0.057
    * - ``clk``
      - ``tap_*``
      - fast
      - 156
-     - 1.157
-     - 1.174
-     - 1.192
-     - 0.035
-   * - ``clk``
-     - ``bist_*``
-     - slow
-     - 208
-     - 2.483
-     - 2.626
-     - 2.660
-     - 0.177
-   * - ``clk``
-     - ``bist_*``
-     - fast
-     - 208
-     - 1.096
-     - 1.159
-     - 1.188
-     - 0.092
-   * - ``clk``
-     - ``scan_*`` (chains 0 to 14)
-     - slow
-     - 15
-     - 2.591
-     - 2.645
-     - 2.679
-     - 0.088
-   * - ``clk``
-     - ``scan_*`` (chains 0 to 14)
-     - fast
-     - 15
-     - 1.148
-     - 1.170
-     - 1.190
+     - 1.164
+     - 1.179
+     - 1.206
      - 0.042
    * - ``clk``
+     - ``bist_*``
+     - slow
+     - 208
+     - 2.473
+     - 2.609
+     - 2.641
+     - 0.168
+   * - ``clk``
+     - ``bist_*``
+     - fast
+     - 208
+     - 1.090
+     - 1.150
+     - 1.168
+     - 0.078
+   * - ``clk``
+     - ``scan_*`` (chains 0 to 14)
+     - slow
+     - 15
+     - 2.487
+     - 2.627
+     - 2.720
+     - 0.233
+   * - ``clk``
+     - ``scan_*`` (chains 0 to 14)
+     - fast
+     - 15
+     - 1.100
+     - 1.163
+     - 1.209
+     - 0.109
+   * - ``clk``
      - all port registers
      - slow
-     - 395
-     - 2.483
-     - 2.639
-     - 2.692
-     - 0.209
+     - 394
+     - 2.473
+     - 2.631
+     - 2.720
+     - 0.247
    * - ``clk``
      - all port registers
      - fast
-     - 395
-     - 1.096
-     - 1.165
-     - 1.193
-     - 0.097
+     - 394
+     - 1.090
+     - 1.162
+     - 1.209
+     - 0.119
    * - ``apb_clk``
      - ``apb_*``
      - slow
      - 96
-     - 0.419
-     - 0.432
-     - 0.440
-     - 0.021
+     - 0.450
+     - 0.461
+     - 0.474
+     - 0.024
    * - ``apb_clk``
      - ``apb_*``
      - fast
      - 96
-     - 0.177
-     - 0.189
-     - 0.197
-     - 0.020
+     - 0.187
+     - 0.200
+     - 0.213
+     - 0.025
    * - ``apb_clk``
      - ``scan_*`` (chain 15)
      - slow
      - 1
-     - 0.439
-     - 0.439
-     - 0.439
+     - 0.456
+     - 0.456
+     - 0.456
      - 0.000
    * - ``apb_clk``
      - ``scan_*`` (chain 15)
      - fast
      - 1
-     - 0.197
-     - 0.197
-     - 0.197
+     - 0.195
+     - 0.195
+     - 0.195
      - 0.000
    * - ``apb_clk``
      - all port registers
      - slow
      - 96
-     - 0.419
-     - 0.432
-     - 0.440
-     - 0.021
+     - 0.450
+     - 0.461
+     - 0.474
+     - 0.024
    * - ``apb_clk``
      - all port registers
      - fast
      - 96
-     - 0.177
-     - 0.189
-     - 0.197
-     - 0.020
+     - 0.187
+     - 0.200
+     - 0.213
+     - 0.025
 
 The Liberty models carry the whole tree's insertion delay on ``clk`` and
 ``apb_clk`` as their clock tree path arcs, and fold it into every setup, hold

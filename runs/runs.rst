@@ -119,3 +119,26 @@ without fill.
      - 65,169
      - 1,023,347
      - closure.rst
+   * - tie-per-pin
+     - dcd5f2b, release 1.0.1 netlist
+     - first ECO round, stopped on an overlap at its placement check
+     - -0.127 (global route)
+     - -0.127
+     - +0.009 (global route)
+     - 0
+     - not finished
+     - 65,869 (global route)
+     - 1,029,202
+     - release_1_0_1.rst
+   * - shared-ties
+     - 21e1b6e
+     - GDS and views
+     - +0.253
+     - 0
+     - +0.081
+     - 0
+     - 0
+     - 61,786
+     - 1,000,536
+     - release_1_0_1.rst
+
