@@ -185,7 +185,7 @@ derates cancel. The skew is the spread of that delay over the registers of one
 interface. ``scripts/port_register_clocks.tcl`` (``make
 port-register-clocks``) measures both on the final database with the views'
 extracted parasitics at each corner. The figures below are from the final
-database of the release build, a clean checkout of commit 94b0a06:
+database of release 1.0.1's run release-1, a clean checkout of commit 250e1bc:
 
 .. list-table::
    :header-rows: 1
@@ -472,9 +472,11 @@ Cycles per estimate
 
 The bench's sustained workload run times each estimate from the last
 captured symbol of its field to ``apb_irq``. In the closure run's bench
-(commit 7059d12) and in the release run (commit 94b0a06) its six estimates took 21,535, 21,920, 21,956, 21,867,
-21,872 and 21,954 cycles, a mean of 21,851 and a maximum of 21,956, against
-the limit of 25,000. The run alternates the field polarity, so both
+(commit 7059d12) and in release 1.0's run (commit 94b0a06) its six estimates
+took 21,535, 21,920, 21,956, 21,867, 21,872 and 21,954 cycles, a mean of
+21,851 and a maximum of 21,956, against the limit of 25,000. The bench runs on
+the unchanged RTL, and release 1.0.1's sign-off runs (shared-ties and
+release-1) recorded the same longest and mean counts. The run alternates the field polarity, so both
 polarities of the reference's middle PN63 are among them. ``ESTIMATE_CYCLES``
 gives each estimate's count in the chip, 11 or 12 cycles less, because it
 stops at completion in the core domain and ``apb_irq`` follows through the

@@ -652,7 +652,7 @@ fractions each time:
      - 1,276.8, 877.8
      - 2,784,956
      - the first full pass's routed cells
-     - 52.0% (routed, release run)
+     - 51.1% (routed, release 1.0.1, run release-1)
 
 The last row is the frozen outline. The clock tree and repair add 15 to 20% to
 the placed area, so it was sized from routed figures. The first full pass
@@ -678,7 +678,8 @@ lies in the units that it does not scale: the four solver lanes with their
 16 x 16 products and the shared pivot multiplier (about 13,400 cells), the
 picker (about 5,300) and the interpolator with its two banks of 16 taps (about
 7,400). The counts by lane number are in the run record of the lane-count
-trial.
+trial. Release 1.0.1 places 61,786 cells, about 4,100 fewer than before
+because eight reset pins of one register now share a tie cell.
 
 Power grid
 ----------
