@@ -54,6 +54,97 @@ Runs
        place18487 (sg13g2_buf_1)``), and the free legalization moved one cell
        by 0.5 um. Final: 51.1% of the L, 61,786 cells.
 
+Release runs
+------------
+
+Two clean clones of commit 250e1bc, each beside the locked copy of the limits
+and with no ``build/`` folder, ran ``make signoff`` side by side; release-1
+with ``SIGNOFF_FLAGS=--record`` and then ``make update-views``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - checkout path
+     - verdict
+   * - release-1
+     - ``/work/lce_r1`` (12 characters)
+     - ``SIGNOFF PASS lambro_ce: 30 passed; not applicable: frozen, levels,
+       faults, record`` (lock 2 of 2, rebuilt 3 of 3); ``git status`` clean
+       after the record and ``make update-views``, so its figures and views
+       are those committed from shared-ties
+   * - release-2
+     - ``/work/lambro_ce_release_1_0_1_second_checkout`` (45 characters)
+     - ``SIGNOFF PASS lambro_ce: 31 passed; not applicable: frozen, levels,
+       faults`` (lock 2 of 2, rebuilt 3 of 3, record 17 of 17), without
+       ``update-views``
+
+Each ran our own checks on its build first: ``reset_x_check: PASS``,
+``FLOORPLAN CHECK PASS`` (51.1% over the L), ``scan_shift_check: PASS`` and
+``VIEWS CHECK PASS``, and each of those checks failed on its planted faults.
+``make signoff`` took 4,976 s and 4,981 s, 45 minutes of it the flow to GDS.
+
+Every file that the flow writes was the same in release-1, release-2 and
+shared-ties. The databases, DEF, netlists, LEF, Liberty and SDC files were
+equal byte for byte (``cmp``); the table gives the first 16 characters of the
+sha256 of each file read with any line that starts with ``*DATE`` left out,
+which only the SPEF files have, so these differ from the raw hashes in the
+synthesis record:
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - sha256, all three builds
+   * - ``1_synth.v``
+     - b55986a4c1daeb0e
+   * - ``2_floorplan.odb``
+     - d7d6ff8f4a59e1fe
+   * - ``3_scan.odb``
+     - fdc823ef3a98cceb
+   * - ``4_pdn.odb``
+     - 896838864881518c
+   * - ``5_1_place_global.odb``
+     - 7f6f636c01a83b50
+   * - ``5_place.odb``
+     - a0311bb8f7938aeb
+   * - ``6_cts.odb``
+     - b8e9cb7b69a5a7e7
+   * - ``7_route_global.odb``
+     - 75735462668b4a7d
+   * - ``8_route.odb``
+     - f8206557c7f70c8b
+   * - ``objects/8_route_slow.spef``
+     - 19880e25e10561a9
+   * - ``9_1_eco.odb``
+     - 955a82abee180953
+   * - ``9_eco.odb``
+     - 0f6cc5188252f9e3
+   * - ``final.odb``
+     - 260a05515a679978
+   * - ``final.def``
+     - f4874e7c5e439069
+   * - ``final.v``
+     - a511965e493340cb
+   * - ``views/lambro_ce.lef``
+     - a8a83b4fad202099
+   * - ``views/lambro_ce_slow.lib``
+     - 38d74134aed17980
+   * - ``views/lambro_ce_fast.lib``
+     - 0f3392bce5d620ec
+   * - ``views/lambro_ce_slow.spef``
+     - 8af83cc906e22ea3
+   * - ``views/lambro_ce_func.sdc``
+     - 5c2ff791ce60fff5
+   * - ``final.gds``
+     - babb018972294037 with the dates of its library and structure
+       records set to zero; the raw files differ only there
+
+The three sign-off reports held the same 90 figures, except the RTL
+simulation's run time (10.9 s, 8.9 s and 10.9 s). The figures in the README
+are release-1's. The timing excerpts and the tie
+count below were read on shared-ties, whose final database is the same file.
+
 Data transitions (R4-3)
 -----------------------
 

@@ -141,4 +141,25 @@ without fill.
      - 61,786
      - 1,000,536
      - release_1_0_1.rst
-
+   * - release-1
+     - 250e1bc, clean checkout at /work/lce_r1, --record
+     - whole sign-off run, SIGNOFF PASS
+     - +0.206
+     - 0
+     - +0.081
+     - 0
+     - 0
+     - 61,786
+     - 1,000,536
+     - release_1_0_1.rst
+   * - release-2
+     - 250e1bc, clean checkout at a 45-character path
+     - whole sign-off run, SIGNOFF PASS
+     - +0.206
+     - 0
+     - +0.081
+     - 0
+     - 0
+     - 61,786
+     - 1,000,536
+     - release_1_0_1.rst
