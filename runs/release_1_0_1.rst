@@ -79,6 +79,10 @@ with ``SIGNOFF_FLAGS=--record`` and then ``make update-views``:
        faults`` (lock 2 of 2, rebuilt 3 of 3, record 17 of 17), without
        ``update-views``
 
+Afterwards ``signoff run signoff/lambro_ce.toml -j 8 --release`` on
+release-2's build, in its clean checkout, gave ``SIGNOFF PASS lambro_ce: 31
+passed; not applicable: frozen, levels, faults``.
+
 Each ran our own checks on its build first: ``reset_x_check: PASS``,
 ``FLOORPLAN CHECK PASS`` (51.1% over the L), ``scan_shift_check: PASS`` and
 ``VIEWS CHECK PASS``, and each of those checks failed on its planted faults.

@@ -23,7 +23,9 @@ limits and from an empty `build/`, ran `make signoff`:
 | release-1 | `/work/lce_r1` (12 characters), commit 250e1bc, with `--record`, then `make update-views` | `SIGNOFF PASS lambro_ce: 30 passed; not applicable: frozen, levels, faults, record`, lock passed; the record and the views came out unchanged (`git status` clean) |
 | release-2 | `/work/lambro_ce_release_1_0_1_second_checkout` (45 characters), commit 250e1bc, no `update-views` | `SIGNOFF PASS lambro_ce: 31 passed; not applicable: frozen, levels, faults`, lock and record passed |
 
-The two ran side by side. In each, our own checks passed on the same build
+The two ran side by side. Afterwards `signoff run --release` on release-2's
+build, in the same clean checkout, also gave `SIGNOFF PASS lambro_ce: 31
+passed`, with every release bar met. In each, our own checks passed on the same build
 first (four-state reset, floorplan, scan shift and views, each also failing
 on its planted faults). Every database from synthesis to the final one, the
 final DEF and netlist, the SPEF, the LEF and both Liberty models were equal
