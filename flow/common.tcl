@@ -186,13 +186,15 @@ proc first_stage {inst domain_of} {
 }
 
 # LIBRARIES
-proc read_libraries {} {
-  define_corners slow fast
-  read_liberty -corner slow $::platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-  read_liberty -corner fast $::platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
-  foreach master $::macro_masters {
-    read_liberty -corner slow $::sram/lib/${master}_slow_1p08V_125C.lib
-    read_liberty -corner fast $::sram/lib/${master}_fast_1p32V_m55C.lib
+proc read_libraries {{corners {slow fast}}} {
+  set cells {slow slow_1p08V_125C fast fast_1p32V_m40C typical typ_1p20V_25C}
+  set macros {slow slow_1p08V_125C fast fast_1p32V_m55C typical typ_1p20V_25C}
+  define_corners {*}$corners
+  foreach corner $corners {
+    read_liberty -corner $corner $::platform/lib/sg13g2_stdcell_[dict get $cells $corner].lib
+    foreach master $::macro_masters {
+      read_liberty -corner $corner $::sram/lib/${master}_[dict get $macros $corner].lib
+    }
   }
 }
 
@@ -205,8 +207,8 @@ proc read_lefs {} {
 }
 
 # CHECKPOINTS
-proc load_checkpoint {name} {
-  read_libraries
+proc load_checkpoint {name {corners {slow fast}}} {
+  read_libraries $corners
   read_db $::build/$name.odb
 }
 
@@ -253,6 +255,83 @@ proc set_routing_model {} {
     set_global_routing_layer_adjustment $layer $adjustment
   }
   source $::platform/setRC.tcl
+}
+
+# CLOCK PIN SLEW
+# Sign-off judges the slew at every clock pin at the typical corner, which must therefore be loaded.
+# A leaf whose pins exceed the limit has its driver sized up one step at a time. Where a pin still
+# exceeds it behind the largest buffer, or behind a driver that is not a buffer, and buffers are
+# allowed, it gets a buffer of its own beside it. Placement parasitics must be estimated again
+# after sizing, or buffer insertion stops on them.
+proc typical_slew {pin} {
+  set typical [list [sta::find_scene typical]]
+  set vertex [lindex [$pin vertices] 0]
+  expr {max([$vertex slew_scenes_string rise $typical max 0 6], [$vertex slew_scenes_string fall $typical max 0 6])}
+}
+
+proc slow_clock_pins {limit} {
+  set pins {}
+  foreach pin [all_registers -clock_pins] {
+    if {[typical_slew $pin] > $limit} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
+proc repair_clock_pin_slew {limit prefix refresh insert} {
+  set sizes {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+  set sized 0
+  while {1} {
+    set drivers [dict create]
+    set lone {}
+    foreach pin [slow_clock_pins $limit] {
+      # A leaf whose own input is already slow is mended one level up.
+      set driver [net_driver [[sta::sta_to_db_pin $pin] getNet]]
+      while {$driver ne "" && [string match "*dbITerm*" $driver]} {
+        set input [[$driver getInst] findITerm A]
+        if {$input eq "NULL" || [typical_slew [sta::find_pin "[[$driver getInst] getName]/A"]] <= $limit} {
+          break
+        }
+        set parent [net_driver [$input getNet]]
+        if {$parent eq "" || ![string match "*dbITerm*" $parent]
+            || [lsearch $sizes [[[$parent getInst] getMaster] getName]] < 0} {
+          break
+        }
+        set driver $parent
+      }
+      if {$driver ne "" && [string match "*dbITerm*" $driver]} {
+        set step [lsearch $sizes [[[$driver getInst] getMaster] getName]]
+        if {$step >= 0 && $step < [llength $sizes] - 1} {
+          dict set drivers [$driver getInst] [lindex $sizes $step+1]
+          continue
+        }
+      }
+      lappend lone $pin
+    }
+    if {![dict size $drivers]} {
+      break
+    }
+    dict for {inst master} $drivers {
+      $inst swapMaster [[ord::get_db] findMaster $master]
+      incr sized
+    }
+    eval $refresh
+  }
+
+  set buffered 0
+  if {$insert} {
+    foreach pin $lone {
+      lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] x y
+      insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pin \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+        -buffer_name clock_buffer_${prefix}_$buffered -net_name clock_leaf_${prefix}_$buffered
+      incr buffered
+    }
+  }
+  puts "clock pins over $limit ns at the typical corner: $sized drivers sized up, [llength $lone] pins left\
+    behind the largest buffer or another driver, $buffered of them given a buffer"
+  return [expr {$sized + $buffered}]
 }
 
 # REPORTS

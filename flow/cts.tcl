@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] common.tcl]
 
-load_checkpoint 5_place
+load_checkpoint 5_place {slow fast typical}
 read_constraints
 set_routing_model
 set_dont_use $dont_use_cells
@@ -29,7 +29,12 @@ clock_tree_synthesis -sink_clustering_enable \
   -sink_clustering_max_diameter $cts_cluster_diameter \
   -distance_between_buffers $cts_buffer_distance \
   -buf_list $cts_buffers -root_buf $cts_root_buffer \
+  -tree_buf $cts_tree_buffer -sink_clustering_buffer $cts_leaf_buffer \
   -repair_clock_nets -apply_ndr none
+
+# The tree leaves long wires between its last branch points and the leaf buffers, whose slew alone
+# can exceed the clock-pin bar. They get repeaters.
+repair_clock_nets -max_wire_length $cts_wire_max
 
 # SRAM CLOCK BUFFERS
 # Each macro gets a leaf buffer of its own beside its clock pin, a sibling of the nearest register
@@ -115,11 +120,21 @@ dict for {inst pins} $sram_clock_pins {
 global_connect
 
 # CONSTRAINTS WITH THE TREE
-set ::clock_tree_built 1
-read_constraints
+# The port budgets refer to the register at the mean clock arrival, which the constraints find when
+# they are read, so the parasitics come first.
 detailed_placement
 estimate_parasitics -placement
+set ::clock_tree_built 1
+read_constraints
 report_stage 6_1_cts_tree 1
+
+# CLOCK PIN SLEW
+# Leaf drivers are sized here, and a pin left over gets its own buffer only in the routed ECO.
+set limit [expr {$clock_slew_bar - [dict get $clock_slew_margin cts]}]
+if {[repair_clock_pin_slew $limit cts {estimate_parasitics -placement} 0]} {
+  detailed_placement
+  estimate_parasitics -placement
+}
 
 # TIMING REPAIR
 # Setup is repaired against the slow corner and hold against the fast one, with both loaded.

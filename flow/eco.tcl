@@ -3,17 +3,18 @@ source [file join [file dirname [info script]] common.tcl]
 # Each round starts from the routed database or from the previous round.
 set start $::env(ECO_START)
 set result $::env(ECO_RESULT)
-load_checkpoint $start
+load_checkpoint $start {slow fast typical}
+
+# EXTRACTED PARASITICS
+# They come before the constraints, whose port budgets refer to the register at the mean clock arrival.
+foreach corner {slow fast typical} {
+  read_spef -corner $corner $build/objects/${start}_$corner.spef
+}
 set ::clock_tree_built 1
 read_constraints
 set_routing_model
 set_dont_use $dont_use_cells
 set block [ord::get_db_block]
-
-# EXTRACTED PARASITICS
-foreach corner {slow fast} {
-  read_spef -corner $corner $build/objects/${start}_$corner.spef
-}
 
 # ROUTED FIGURES
 # The violation counts are valid only after a report of the same checks.
@@ -22,15 +23,9 @@ set setup_slack [worst_slack -corner slow -max]
 set hold_slack [worst_slack -corner fast -min]
 set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [sta::max_fanout_violation_count]}]
 
-set clock_slew_limit 0.15
-set slow_clock_pins {}
-foreach pin [all_registers -clock_pins] {
-  set vertex [lindex [$pin vertices] 0]
-  if {[sta::time_sta_ui [expr {max([$vertex slew rise max], [$vertex slew fall max])}]] > $clock_slew_limit} {
-    lappend slow_clock_pins $pin
-  }
-}
-puts [format "routed: setup %.3f ns, hold %.3f ns, electrical violations %d, clock pins over %.2f ns %d" \
+set clock_slew_limit [expr {$clock_slew_bar - [dict get $clock_slew_margin eco]}]
+set slow_clock_pins [slow_clock_pins $clock_slew_limit]
+puts [format "routed: setup %.3f ns, hold %.3f ns, electrical violations %d, clock pins over %.3f ns at the typical corner %d" \
   $setup_slack $hold_slack $electrical $clock_slew_limit [llength $slow_clock_pins]]
 
 # NOTHING TO FIX
@@ -109,18 +104,7 @@ proc strengthen_sram_inputs {round} {
 strengthen_sram_inputs 0
 
 # CLOCK PIN SLEW
-# The tree leaves a few registers on long branch nets, where the clock edge is slow. Each clock pin
-# whose slew at the slow corner exceeds the typical corner's limit gets a leaf buffer of its own
-# beside the register.
-set leaves 0
-foreach pin $slow_clock_pins {
-  lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] x y
-  insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pin \
-    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-    -buffer_name clock_buffer_${result}_$leaves -net_name clock_leaf_${result}_$leaves
-  incr leaves
-}
-puts "registers given a clock leaf buffer: $leaves"
+repair_clock_pin_slew $clock_slew_limit $result {} 1
 
 repair_design
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100

@@ -98,11 +98,11 @@ $(BUILD)/8_route.odb: $(BUILD)/stamps/8_route
 $(BUILD)/stamps/9_1_extract: FORCE | $(BUILD)/8_route.odb
 	$(call stamp,,$(BUILD)/8_route.odb flow/parasitics.tcl $(FLOW_COMMON))
 
-$(BUILD)/objects/8_route_slow.spef $(BUILD)/objects/8_route_fast.spef &: $(BUILD)/stamps/9_1_extract
+$(BUILD)/objects/8_route_slow.spef $(BUILD)/objects/8_route_fast.spef $(BUILD)/objects/8_route_typical.spef &: $(BUILD)/stamps/9_1_extract
 	$(call run_stage,9_1_extract,env EXTRACT_STAGE=8_route EXTRACT_STEM=$(BUILD)/objects/8_route $(OPENROAD) flow/parasitics.tcl)
 
-$(BUILD)/stamps/9_1_eco: FORCE | $(BUILD)/objects/8_route_slow.spef $(BUILD)/objects/8_route_fast.spef
-	$(call stamp,,$(BUILD)/8_route.odb $(BUILD)/objects/8_route_slow.spef $(BUILD)/objects/8_route_fast.spef flow/eco.tcl $(FLOW_COMMON) $(SDC))
+$(BUILD)/stamps/9_1_eco: FORCE | $(BUILD)/objects/8_route_slow.spef $(BUILD)/objects/8_route_fast.spef $(BUILD)/objects/8_route_typical.spef
+	$(call stamp,,$(BUILD)/8_route.odb $(BUILD)/objects/8_route_slow.spef $(BUILD)/objects/8_route_fast.spef $(BUILD)/objects/8_route_typical.spef flow/eco.tcl $(FLOW_COMMON) $(SDC))
 
 $(BUILD)/9_1_eco.odb: $(BUILD)/stamps/9_1_eco
 	$(call run_stage,9_1_eco,env ECO_START=8_route ECO_RESULT=9_1_eco $(OPENROAD) flow/eco.tcl)
@@ -110,11 +110,11 @@ $(BUILD)/9_1_eco.odb: $(BUILD)/stamps/9_1_eco
 $(BUILD)/stamps/9_2_extract: FORCE | $(BUILD)/9_1_eco.odb
 	$(call stamp,,$(BUILD)/9_1_eco.odb flow/parasitics.tcl $(FLOW_COMMON))
 
-$(BUILD)/objects/9_1_eco_slow.spef $(BUILD)/objects/9_1_eco_fast.spef &: $(BUILD)/stamps/9_2_extract
+$(BUILD)/objects/9_1_eco_slow.spef $(BUILD)/objects/9_1_eco_fast.spef $(BUILD)/objects/9_1_eco_typical.spef &: $(BUILD)/stamps/9_2_extract
 	$(call run_stage,9_2_extract,env EXTRACT_STAGE=9_1_eco EXTRACT_STEM=$(BUILD)/objects/9_1_eco $(OPENROAD) flow/parasitics.tcl)
 
-$(BUILD)/stamps/9_eco: FORCE | $(BUILD)/objects/9_1_eco_slow.spef $(BUILD)/objects/9_1_eco_fast.spef
-	$(call stamp,,$(BUILD)/9_1_eco.odb $(BUILD)/objects/9_1_eco_slow.spef $(BUILD)/objects/9_1_eco_fast.spef flow/eco.tcl $(FLOW_COMMON) $(SDC))
+$(BUILD)/stamps/9_eco: FORCE | $(BUILD)/objects/9_1_eco_slow.spef $(BUILD)/objects/9_1_eco_fast.spef $(BUILD)/objects/9_1_eco_typical.spef
+	$(call stamp,,$(BUILD)/9_1_eco.odb $(BUILD)/objects/9_1_eco_slow.spef $(BUILD)/objects/9_1_eco_fast.spef $(BUILD)/objects/9_1_eco_typical.spef flow/eco.tcl $(FLOW_COMMON) $(SDC))
 
 $(BUILD)/9_eco.odb: $(BUILD)/stamps/9_eco
 	$(call run_stage,9_2_eco,env ECO_START=9_1_eco ECO_RESULT=9_eco $(OPENROAD) flow/eco.tcl)

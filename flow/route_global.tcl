@@ -1,15 +1,18 @@
 source [file join [file dirname [info script]] common.tcl]
 
 load_checkpoint 6_cts
-set ::clock_tree_built 1
-read_constraints
 set_routing_model
 set_dont_use $dont_use_cells
 
 # GLOBAL ROUTE
 global_route -congestion_iterations $congestion_iterations -verbose \
   -congestion_report_file $build/reports/7_route_global.congestion.rpt
+
+# The parasitics come before the constraints, whose port budgets refer to the register at the mean
+# clock arrival.
 estimate_parasitics -global_routing
+set ::clock_tree_built 1
+read_constraints
 report_stage 7_1_route_global 1
 
 # TIMING REPAIR

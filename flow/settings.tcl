@@ -73,12 +73,18 @@ set dont_use_cells {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 s
 set setup_margin 0.0
 
 # CLOCK TREE
-# The kit's fanout limit of 8 binds the tree too, so leaf clusters hold at most 8 sinks.
-set cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
-set cts_root_buffer sg13g2_buf_16
+# The kit's fanout limit of 8 binds the tree too, so leaf clusters hold at most 8 sinks. Buffers are
+# sized by their load, and the clock-pin slew bar is sign-off's at the typical corner.
+set cts_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set cts_root_buffer sg13g2_buf_8
+set cts_tree_buffer sg13g2_buf_8
+set cts_leaf_buffer sg13g2_buf_2
 set cts_cluster_size 8
-set cts_cluster_diameter 60
-set cts_buffer_distance 100
+set cts_cluster_diameter 100
+set cts_buffer_distance 250
+set cts_wire_max 300
+set clock_slew_bar 0.150
+set clock_slew_margin {cts 0.030 eco 0.020}
 set hold_margin 0.08
 
 # ROUTING
@@ -90,7 +96,7 @@ set route_end_iteration 64
 # PARASITICS
 # The kit's extraction rules are nominal. Capacitance is scaled by the spread of its other rule sets.
 set extraction_rules IHP_rcx_patterns.rules
-set capacitance_spread {slow 1.12 fast 0.88}
+set capacitance_spread {slow 1.12 fast 0.88 typical 1.0}
 
 # FINISH
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
