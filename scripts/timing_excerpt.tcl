@@ -11,12 +11,16 @@ set mode $::env(VIEW_MODE)
 read_lefs
 read_libraries
 read_db $build/final.odb
-set ::clock_tree_built 1
-set sdc_file constraints/$mode.sdc
-read_constraints
+
+# Read the parasitics ahead of the constraints. The port delays refer to the register nearest the mean
+# clock arrival, which is chosen as the constraints are read, and without the wires it was one whose
+# clock comes 67 ps early, so every port path read 67 ps away from the sign-off.
 foreach corner {slow fast} {
   read_spef -corner $corner $build/views/lambro_ce_$corner.spef
 }
+set ::clock_tree_built 1
+set sdc_file constraints/$mode.sdc
+read_constraints
 
 set limit 1.0
 set slews {}
