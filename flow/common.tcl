@@ -257,6 +257,72 @@ proc set_routing_model {} {
   source $::platform/setRC.tcl
 }
 
+# CLOCK FANOUT
+# On a compact branch the tree builder can let one buffer drive every cluster below it. Such a net's
+# loads are cut in halves by position until each part holds at most the limit, and each part gets a
+# buffer of its own at its centre, so every load of the net gains the same level.
+proc split_load_groups {loads limit} {
+  if {[llength $loads] <= $limit} {
+    return [list $loads]
+  }
+  set points {}
+  foreach iterm $loads {
+    lassign [[$iterm getInst] getLocation] x y
+    lappend points [list $x $y $iterm]
+  }
+  set xs [lmap point $points {lindex $point 0}]
+  set ys [lmap point $points {lindex $point 1}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  set sorted [lmap point [lsort -integer -index $axis $points] {lindex $point 2}]
+  set half [expr {[llength $sorted] / 2}]
+  concat [split_load_groups [lrange $sorted 0 $half-1] $limit] [split_load_groups [lrange $sorted $half end] $limit]
+}
+
+proc split_clock_fanout {limit buffer} {
+  set split 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK" || [llength [net_loads $net]] <= $limit} {
+      continue
+    }
+    set groups [split_load_groups [net_loads $net] $limit]
+    if {[llength $groups] > $limit} {
+      error "clock net [$net getName] has [llength [net_loads $net]] loads, more than one level of buffers can split"
+    }
+    set index 0
+    foreach group $groups {
+      set sum_x 0
+      set sum_y 0
+      set pins {}
+      foreach iterm $group {
+        lassign [[$iterm getInst] getLocation] x y
+        incr sum_x $x
+        incr sum_y $y
+        lappend pins [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      }
+      set count [llength $group]
+      insert_buffer -buffer_cell $buffer -load_pins $pins \
+        -location [list [ord::dbu_to_microns [expr {$sum_x / $count}]] [ord::dbu_to_microns [expr {$sum_y / $count}]]] \
+        -buffer_name clock_split_${split}_$index -net_name clock_split_${split}_$index
+      incr index
+    }
+    puts "clock net [$net getName]: [llength [net_loads $net]] loads after splitting into $index groups"
+    incr split
+  }
+  return $split
+}
+
+proc check_clock_fanout {limit} {
+  set over {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] eq "CLOCK" && [llength [net_loads $net]] > $limit} {
+      lappend over "[$net getName] ([llength [net_loads $net]])"
+    }
+  }
+  if {[llength $over]} {
+    error "clock nets over a fanout of $limit: [join $over {, }]"
+  }
+}
+
 # CLOCK PIN SLEW
 # Sign-off judges the slew at every clock pin at the typical corner, which must therefore be loaded.
 # A leaf whose pins exceed the limit has its driver sized up one step at a time. Where a pin still

@@ -117,6 +117,9 @@ dict for {inst pins} $sram_clock_pins {
   $buffer setPlacementStatus PLACED
   puts "[$inst getName]: clocked by [$buffer getName], sibling of [$chosen getName]"
 }
+
+# CLOCK FANOUT
+split_clock_fanout $cts_cluster_size $cts_tree_buffer
 global_connect
 
 # CONSTRAINTS WITH THE TREE
@@ -145,6 +148,7 @@ detailed_placement
 optimize_mirroring
 
 # CHECKS
+check_clock_fanout $cts_cluster_size
 check_placement -verbose
 check_constraints
 

@@ -165,6 +165,7 @@ while {[check_antennas] && $round < $antenna_iterations} {
 }
 check_antennas -report_file $build/reports/${result}.antennas.txt
 check_placement -verbose
+check_clock_fanout $cts_cluster_size
 
 save_checkpoint $result
 report_stage $result
