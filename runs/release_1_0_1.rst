@@ -13,7 +13,7 @@ What changed, and why
   new wires by memory address; ``sort`` after each ``splitnets`` puts them in
   name order. The record is ``synthesis_repeat.rst``, and CI runs the
   two-path check (``make synthesis-repeat``). The new netlist has 105,366
-  cells (103,691 for release 1.0's netlist at ``/work/main``).
+  cells (103,691 for release 1.0's netlist in the working checkout, a 10-character path).
 * Every net has a 1.0 ns transition limit at both corners, an eighth of the
   core period rounded down (Lambro-CE specification, Timing budgets). The
   library's 2.5 ns limit had let a ``sg13g2_nor4_2`` on the worst path of
@@ -41,13 +41,13 @@ Runs
      - commit
      - what it showed
    * - ``tie-per-pin``
-     - dcd5f2b, ``/work/main``
+     - dcd5f2b, working checkout (10 characters)
      - Global route at 52.2% of the L, setup -0.127 ns. The first ECO round
        stopped at its final placement check: ``u_solver.g_lane[0].u_lane.result[9]_reg_4194
        (sg13g2_tiehi) overlaps u_solver.g_lane[0].u_lane.result[9]_reg
        (sg13g2_sdfrbpq_2)``. Stopped there.
    * - ``shared-ties``
-     - 21e1b6e, ``/work/main``, build folder ``build/tieshare``
+     - 21e1b6e, working checkout (10 characters), build folder ``build/tieshare``
      - Global route at 50.9%, setup +0.053 ns, hold +0.022 ns, no router
        violation. The first ECO round's new check caught the overlap at once
        (``u_solver.g_lane[0].u_lane.result[12]_reg (sg13g2_sdfrbpq_2) overlaps
@@ -68,13 +68,13 @@ with ``SIGNOFF_FLAGS=--record`` and then ``make update-views``:
      - checkout path
      - verdict
    * - release-1
-     - ``/work/lce_r1`` (12 characters)
+     - clean checkout at a 12-character path
      - ``SIGNOFF PASS lambro_ce: 30 passed; not applicable: frozen, levels,
        faults, record`` (lock 2 of 2, rebuilt 3 of 3); ``git status`` clean
        after the record and ``make update-views``, so its figures and views
        are those committed from shared-ties
    * - release-2
-     - ``/work/lambro_ce_release_1_0_1_second_checkout`` (45 characters)
+     - clean checkout at a 45-character path
      - ``SIGNOFF PASS lambro_ce: 31 passed; not applicable: frozen, levels,
        faults`` (lock 2 of 2, rebuilt 3 of 3, record 17 of 17), without
        ``update-views``

@@ -142,7 +142,7 @@ without fill.
      - 1,000,536
      - release_1_0_1.rst
    * - release-1
-     - 250e1bc, clean checkout at /work/lce_r1, --record
+     - 250e1bc, clean checkout at a 12-character path, --record
      - whole sign-off run, SIGNOFF PASS
      - +0.206
      - 0

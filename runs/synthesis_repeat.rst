@@ -11,7 +11,7 @@ differed:
    * - synthesis at commit 94b0a06
      - cells
      - buffers
-   * - closure build (checkout in ``/work/main``)
+   * - closure build (working checkout, a 10-character path)
      - 103,691
      - 53,821
    * - clean checkout in another folder
@@ -87,17 +87,16 @@ commit 57fcfa1.
    * - 60 characters, ``other_build/slang_mt``
      - plain ``yosys``, ``read_slang`` on its default threads
      - equal byte for byte
-   * - ``/work/main`` (10 characters) and a copy at 63 characters, by
+   * - working checkout (10 characters) and a copy at 63 characters, by
        ``scripts/synthesis_repeat.sh``
      - plain ``yosys``
      - both equal to the above
 
-Two clean clones of commit 02b6575, at ``/var/cache/lambro_ce/diag/exp/p1``
-(32 characters, build folder ``build/lambro_ce``) and at a path of 72
+Two clean clones of commit 02b6575, at a path of 32 characters (build folder ``build/lambro_ce``) and at a path of 72
 characters (build folder ``placement_run/x``), each ran ``make place`` from an
 empty build folder. Every database through detailed placement was equal byte
 for byte, and equal to the working checkout's own build of the same commit
-(``/work/main``, build folder ``build/tieshare``):
+(build folder ``build/tieshare``):
 
 .. list-table::
    :header-rows: 1
@@ -121,8 +120,8 @@ The same experiment at commit dcd5f2b, before the tie cells were shared, had
 also given equal databases through detailed placement at both paths.
 
 The new netlist has 105,366 cells (54,660 of them buffers, which the
-floorplan removes), against 103,691 for release 1.0's netlist at
-``/work/main``. It is the one netlist that the flow now closes.
+floorplan removes), against 103,691 for release 1.0's netlist in
+the working checkout. It is the one netlist that the flow now closes.
 
 The check in CI
 ---------------

@@ -74,3 +74,8 @@ built = "build/lambro_ce/views/lambro_ce_slow.lib"
 [[rebuilt]]
 committed = "views/lambro_ce_fast.lib"
 built = "build/lambro_ce/views/lambro_ce_fast.lib"
+
+# GOALS
+[[goal]]
+figure = "power_mw"
+max = 28.0                         # on the bench's workload, a fifth below release 1.0.1
