@@ -3,6 +3,7 @@
   "files": [
     "rtl/lce_pkg.sv",
     "rtl/lce_clock_gate.sv",
+    "rtl/lce_gated_register.sv",
     "rtl/lce_sync.sv",
     "rtl/lce_reset_sync.sv",
     "rtl/lce_sram_512x32.sv",

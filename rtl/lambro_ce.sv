@@ -100,7 +100,8 @@ module lambro_ce
     .corr_buf1_dout   (buf1_dout),
     .acorr_table_dout (table_dout),
     .matrix_store_dout(store_dout),
-    .history_dout     (history_dout)
+    .history_dout     (history_dout),
+    .test_enable      (scan_en)
   );
 
   // CAPTURE

@@ -24,7 +24,8 @@ module lce_bist (
   input  logic [31:0] corr_buf1_dout,
   input  logic [31:0] acorr_table_dout,
   input  logic [63:0] matrix_store_dout,
-  input  logic [31:0] history_dout
+  input  logic [31:0] history_dout,
+  input  logic        test_enable
 );
 
   localparam int MACROS = 5;
@@ -40,6 +41,7 @@ module lce_bist (
   logic [2:0]  read_select;
   logic [1:0]  read_pending;   // a BIST read one and two cycles after it reached the macro pins
   logic [63:0] read_data;
+  logic [7:0]  dout_clk;       // one gate per eight bits of bist_dout
 
   // PORT REGISTERS
   always_ff @(posedge clk or negedge rst_n) begin
@@ -54,13 +56,31 @@ module lce_bist (
     end
   end
 
-  always_ff @(posedge clk) begin
-    wen_port <= bist_wen;
-    ren_port <= bist_ren;
-    addr_port <= bist_addr;
-    din_port <= bist_din;
-    bm_port <= bist_bm;
-  end
+  // An access reaches a macro only if bist_en was high when it was sampled,
+  // so the access registers load only then.
+  lce_gated_register #(.WIDTH(11)) u_access_port (
+    .clk        (clk),
+    .test_enable(test_enable),
+    .load       (bist_en),
+    .d          ({bist_wen, bist_ren, bist_addr}),
+    .q          ({wen_port, ren_port, addr_port})
+  );
+
+  lce_gated_register #(.WIDTH(64)) u_din_port (
+    .clk        (clk),
+    .test_enable(test_enable),
+    .load       (bist_en),
+    .d          (bist_din),
+    .q          (din_port)
+  );
+
+  lce_gated_register #(.WIDTH(64)) u_bm_port (
+    .clk        (clk),
+    .test_enable(test_enable),
+    .load       (bist_en),
+    .d          (bist_bm),
+    .q          (bm_port)
+  );
 
   // MACRO SIDE
   // A_BIST_EN trails the access registers by one cycle, so each access knows
@@ -82,13 +102,30 @@ module lce_bist (
     end
   end
 
-  always_ff @(posedge clk) begin
-    macro_bist_wen <= wen_port;
-    macro_bist_ren <= ren_port;
-    macro_bist_addr <= addr_port;
-    macro_bist_din <= din_port;
-    macro_bist_bm <= bm_port;
-  end
+  // The macro side follows the port registers one cycle later.
+  lce_gated_register #(.WIDTH(11)) u_access_macro (
+    .clk        (clk),
+    .test_enable(test_enable),
+    .load       (enable_delay[0]),
+    .d          ({wen_port, ren_port, addr_port}),
+    .q          ({macro_bist_wen, macro_bist_ren, macro_bist_addr})
+  );
+
+  lce_gated_register #(.WIDTH(64)) u_din_macro (
+    .clk        (clk),
+    .test_enable(test_enable),
+    .load       (enable_delay[0]),
+    .d          (din_port),
+    .q          (macro_bist_din)
+  );
+
+  lce_gated_register #(.WIDTH(64)) u_bm_macro (
+    .clk        (clk),
+    .test_enable(test_enable),
+    .load       (enable_delay[0]),
+    .d          (bm_port),
+    .q          (macro_bist_bm)
+  );
 
   // READ DATA
   // bist_dout changes only with a BIST read, so it stays defined after reset
@@ -114,12 +151,25 @@ module lce_bist (
     endcase
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      bist_dout <= '0;
-    end else if (read_pending[1]) begin
-      bist_dout <= read_data;
+  for (genvar g = 0; g < 8; g++) begin : g_dout
+    lce_clock_gate u_dout_gate (
+      .clk        (clk),
+      .enable     (read_pending[1]),
+      .test_enable(test_enable),
+      .gated_clk  (dout_clk[g])
+    );
+
+    logic [7:0] held;
+
+    always_ff @(posedge dout_clk[g] or negedge rst_n) begin
+      if (!rst_n) begin
+        held <= '0;
+      end else if (read_pending[1]) begin
+        held <= read_data[8*g +: 8];
+      end
     end
+
+    assign bist_dout[8*g +: 8] = held;
   end
 
 endmodule
