@@ -181,7 +181,8 @@ module lambro_ce
     .bist_ren (macro_bist_ren),
     .bist_addr(macro_bist_addr),
     .bist_din (macro_bist_din[31:0]),
-    .bist_bm  (macro_bist_bm[31:0])
+    .bist_bm  (macro_bist_bm[31:0]),
+    .test_enable(scan_en)
   );
 
   lce_sram_512x32 u_corr_buf1 (
@@ -200,7 +201,8 @@ module lambro_ce
     .bist_ren (macro_bist_ren),
     .bist_addr(macro_bist_addr),
     .bist_din (macro_bist_din[31:0]),
-    .bist_bm  (macro_bist_bm[31:0])
+    .bist_bm  (macro_bist_bm[31:0]),
+    .test_enable(scan_en)
   );
 
   // SEQUENCER
@@ -324,7 +326,8 @@ module lambro_ce
     .bist_ren (macro_bist_ren),
     .bist_addr(macro_bist_addr),
     .bist_din (macro_bist_din[31:0]),
-    .bist_bm  (macro_bist_bm[31:0])
+    .bist_bm  (macro_bist_bm[31:0]),
+    .test_enable(scan_en)
   );
 
   // GRAM BUILDER AND SOLVER
@@ -400,7 +403,8 @@ module lambro_ce
     .bist_ren (macro_bist_ren),
     .bist_addr(macro_bist_addr[7:0]),
     .bist_din (macro_bist_din),
-    .bist_bm  (macro_bist_bm)
+    .bist_bm  (macro_bist_bm),
+    .test_enable(scan_en)
   );
 
   // INTERPOLATOR AND TAP LINK
@@ -474,7 +478,8 @@ module lambro_ce
     .bist_ren (macro_bist_ren),
     .bist_addr(macro_bist_addr[7:0]),
     .bist_din (macro_bist_din[31:0]),
-    .bist_bm  (macro_bist_bm[31:0])
+    .bist_bm  (macro_bist_bm[31:0]),
+    .test_enable(scan_en)
   );
 
   // REGISTER FILE

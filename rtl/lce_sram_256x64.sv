@@ -15,10 +15,12 @@ module lce_sram_256x64 (
   input  logic         bist_ren,
   input  logic [7:0]   bist_addr,
   input  logic [63:0]  bist_din,
-  input  logic [63:0]  bist_bm
+  input  logic [63:0]  bist_bm,
+  input  logic         test_enable
 );
 
   logic [63:0] macro_dout;
+  logic        read_taken;
 
   RM_IHPSG13_1P_256x64_c2_bm_bist u_macro (
     .A_CLK      (clk),
@@ -40,9 +42,20 @@ module lce_sram_256x64 (
     .A_BIST_BM  (bist_bm)
   );
 
-  // Only this register may follow the macro output in its cycle.
+  // OUTPUT REGISTER
+  // The macro output moves only after a read or a write-through, in either
+  // port, so the register is clocked only in the cycle after one. Only this
+  // register may follow the macro output in its cycle.
   always_ff @(posedge clk) begin
-    dout <= macro_dout;
+    read_taken <= (men && ren) || (bist_men && bist_ren);
   end
+
+  lce_gated_register #(.WIDTH(64)) u_dout (
+    .clk        (clk),
+    .test_enable(test_enable),
+    .load       (read_taken),
+    .d          (macro_dout),
+    .q          (dout)
+  );
 
 endmodule
