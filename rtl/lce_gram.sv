@@ -73,6 +73,10 @@ module lce_gram
 
   logic                       write_entry;
   logic                       write_rhs;
+  logic                       entry_store;
+  logic                       rhs_store;
+  logic                       din_load;
+  logic [7:0]                 din_clk;           // one gate per eight bits of store_din
 
   // CLOCK GATE
   lce_clock_gate u_gram_gate (
@@ -240,34 +244,65 @@ module lce_gram
   // STORE WRITE
   assign write_entry = tag_data.valid && (tag_data.slot == 2'd3);
   assign write_rhs = !write_entry && (rhs_left != '0);
+  assign entry_store = !freeze && !start && write_entry;
+  assign rhs_store = !freeze && !start && busy && write_rhs;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       store_men <= 1'b0;
       store_wen <= 1'b0;
       store_addr <= '0;
-      store_din <= '0;
       store_bm <= '0;
     end else begin
       store_men <= 1'b0;
       store_wen <= 1'b0;
       store_addr <= '0;
-      store_din <= '0;
       store_bm <= '0;
-      if (!freeze && !start && write_entry) begin
+      if (entry_store) begin
         store_men <= 1'b1;
         store_wen <= 1'b1;
         store_addr <= {2'b00, tag_data.group, tag_data.column};
-        store_din <= entry_word;
         store_bm <= '1;
-      end else if (!freeze && !start && busy && write_rhs) begin
+      end else if (rhs_store) begin
         store_men <= 1'b1;
         store_wen <= 1'b1;
         store_addr <= RHS_BASE + 8'(rhs_group);
-        store_din <= rhs_word;
         store_bm <= '1;
       end
     end
+  end
+
+  // STORE DATA
+  // The word must return to zero in the cycle after a write, because the
+  // solver's data reaches the same macro input through an OR. Its gates
+  // therefore also open while store_wen is high.
+  assign din_load = entry_store || rhs_store || store_wen;
+
+  for (genvar g = 0; g < 8; g++) begin : g_din
+    logic [7:0] held;
+
+    lce_clock_gate u_din_gate (
+      .clk        (clk),
+      .enable     (din_load),
+      .test_enable(test_enable),
+      .gated_clk  (din_clk[g])
+    );
+
+    always_ff @(posedge din_clk[g] or negedge rst_n) begin
+      if (!rst_n) begin
+        held <= '0;
+      end else if (din_load) begin
+        if (entry_store) begin
+          held <= entry_word[8*g +: 8];
+        end else if (rhs_store) begin
+          held <= rhs_word[8*g +: 8];
+        end else begin
+          held <= '0;
+        end
+      end
+    end
+
+    assign store_din[8*g +: 8] = held;
   end
 
 endmodule

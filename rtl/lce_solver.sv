@@ -91,6 +91,10 @@ module lce_solver
   logic [7:0]               write_addr;
   logic [63:0]              write_data;
   logic [3:0]               write_mask;
+  logic                     write_store;
+  logic                     read_store;
+  logic                     din_load;
+  logic [7:0]               din_clk;          // one gate per eight bits of store_din
 
   logic signed [Q_BITS-1:0] vector [TAPS];
   logic [3:0]               vector_index;
@@ -253,35 +257,66 @@ module lce_solver
   end
 
   // STORE REQUEST
+  assign write_store = !freeze && !start && write_valid;
+  assign read_store = !freeze && !start && read_issue;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       store_men <= 1'b0;
       store_wen <= 1'b0;
       store_ren <= 1'b0;
       store_addr <= '0;
-      store_din <= '0;
       store_bm <= '0;
     end else begin
       store_men <= 1'b0;
       store_wen <= 1'b0;
       store_ren <= 1'b0;
       store_addr <= '0;
-      store_din <= '0;
       store_bm <= '0;
-      if (!freeze && !start && write_valid) begin
+      if (write_store) begin
         store_men <= 1'b1;
         store_wen <= 1'b1;
         store_addr <= write_addr;
-        store_din <= write_data;
         for (int q = 0; q < LANE_COUNT; q++) begin
           store_bm[Q_BITS*q +: Q_BITS] <= {Q_BITS{write_mask[q]}};
         end
-      end else if (!freeze && !start && read_issue) begin
+      end else if (read_store) begin
         store_men <= 1'b1;
         store_ren <= 1'b1;
         store_addr <= read_addr;
       end
     end
+  end
+
+  // STORE DATA
+  // The word must return to zero in the cycle after a write, because the
+  // Gram builder's data reaches the same macro input through an OR. Its gates
+  // therefore also open while store_wen is high.
+  assign din_load = write_store || store_wen;
+
+  for (genvar g = 0; g < 8; g++) begin : g_din
+    logic [7:0] held;
+
+    lce_clock_gate u_din_gate (
+      .clk        (clk),
+      .enable     (din_load),
+      .test_enable(test_enable),
+      .gated_clk  (din_clk[g])
+    );
+
+    always_ff @(posedge din_clk[g] or negedge rst_n) begin
+      if (!rst_n) begin
+        held <= '0;
+      end else if (din_load) begin
+        if (write_store) begin
+          held <= write_data[8*g +: 8];
+        end else begin
+          held <= '0;
+        end
+      end
+    end
+
+    assign store_din[8*g +: 8] = held;
   end
 
   // READ TAGS
