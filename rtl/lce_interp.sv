@@ -163,6 +163,12 @@ module lce_interp
   logic [2:0]                  pending_slot;
   logic [COUNT_BITS-1:0]       pending_segments;
   logic                        pending_pair_valid;
+  logic                        setup_clock_enable;
+  logic                        gathering;           // waiting for the two amplitudes of a tap
+  logic                        word_clk;
+  logic                        amp_clk;
+  logic                        carried_clk;
+  logic                        slope_clk;
 
   // History port and read return
   logic                        slope_read;
@@ -618,28 +624,67 @@ module lce_interp
     end
   end
 
-  // Words read by the set-up and the pass data of the pending bank.
-  always_ff @(posedge clk) begin
-    if (return_tag == TAG_SETUP) begin
-      if (setup_state == SETUP_GATHER_WAIT || setup_state == SETUP_GATHER_START) begin
-        if (read_start[2]) begin
-          amp_start <= history_dout[Q_BITS-1:0];
-        end else begin
-          amp_end <= history_dout[Q_BITS-1:0];
-        end
-      end else begin
-        next_lag <= history_dout[16 +: LAG_BITS];
-        next_key <= magnitude(history_dout[Q_BITS-1:0]);
-      end
+  // SET-UP DATA
+  // Words read by the set-up and the pass data of the pending bank move only
+  // while the set-up runs or one of its reads returns. Four gates on that
+  // condition clock them, none for more than 64 flops.
+  assign setup_clock_enable = (setup_state != SETUP_IDLE) || (return_tag == TAG_SETUP);
+  assign gathering = (setup_state == SETUP_GATHER_WAIT) || (setup_state == SETUP_GATHER_START);
+
+  lce_clock_gate u_word_gate (
+    .clk        (clk),
+    .enable     (setup_clock_enable),
+    .test_enable(test_enable),
+    .gated_clk  (word_clk)
+  );
+
+  lce_clock_gate u_amp_gate (
+    .clk        (clk),
+    .enable     (setup_clock_enable),
+    .test_enable(test_enable),
+    .gated_clk  (amp_clk)
+  );
+
+  lce_clock_gate u_carried_gate (
+    .clk        (clk),
+    .enable     (setup_clock_enable),
+    .test_enable(test_enable),
+    .gated_clk  (carried_clk)
+  );
+
+  lce_clock_gate u_slope_gate (
+    .clk        (clk),
+    .enable     (setup_clock_enable),
+    .test_enable(test_enable),
+    .gated_clk  (slope_clk)
+  );
+
+  always_ff @(posedge word_clk) begin
+    if (return_tag == TAG_SETUP && !gathering) begin
+      next_lag <= history_dout[16 +: LAG_BITS];
+      next_key <= magnitude(history_dout[Q_BITS-1:0]);
     end
     if ((setup_state == SETUP_MATCH_WAIT || setup_state == SETUP_ADD_WAIT) && next_ready) begin
       word_lag <= next_lag;
       word_key <= next_key;
     end
+  end
+
+  always_ff @(posedge amp_clk) begin
+    if (return_tag == TAG_SETUP && gathering) begin
+      if (read_start[2]) begin
+        amp_start <= history_dout[Q_BITS-1:0];
+      end else begin
+        amp_end <= history_dout[Q_BITS-1:0];
+      end
+    end
     if (setup_state == SETUP_GATHER_END) begin
       amp_start <= '0;
       amp_end <= '0;
     end
+  end
+
+  always_ff @(posedge carried_clk) begin
     if (setup_state == SETUP_ADD_WAIT) begin
       carried <= {next_lag, next_key, 5'd0, 1'b1, next_pick};
     end else if (setup_state == SETUP_ADD_PASS) begin
@@ -651,6 +696,9 @@ module lce_interp
         carried <= head;
       end
     end
+  end
+
+  always_ff @(posedge slope_clk) begin
     if (setup_state == SETUP_DIVIDE) begin
       product <= '0;
       slope_held <= slope_value;
@@ -707,6 +755,7 @@ module lce_interp
   lce_slope_divider u_divider (
     .clk     (clk),
     .rst_n   (rst_n),
+    .test_enable(test_enable),
     .start   (divide_start),
     .dividend({difference_magnitude, 7'd0}),
     .divisor (pair_segments),
@@ -1054,9 +1103,15 @@ module lce_interp
 
   assign return_tag = read_tag[2];
 
-  always_ff @(posedge clk) begin
-    tap_entry <= active ? bank_tap[1] : bank_tap[0];
-  end
+  // A TAP window read takes the entry in the cycle after window_pending, so
+  // the entry is sampled only while a window read is pending.
+  lce_gated_register #(.WIDTH(ENTRY_BITS)) u_tap_entry (
+    .clk        (clk),
+    .test_enable(test_enable),
+    .load       (window_pending),
+    .d          (active ? bank_tap[1] : bank_tap[0]),
+    .q          (tap_entry)
+  );
 
   // WINDOW
   // A TAP read picks the tap from the ring at its current turn. A history

@@ -5,6 +5,7 @@ module lce_slope_divider #(
 ) (
   input  logic                     clk,
   input  logic                     rst_n,
+  input  logic                     test_enable,
   input  logic                     start,
   input  logic [DIVIDEND_BITS-1:0] dividend,
   input  logic [DIVISOR_BITS-1:0]  divisor,
@@ -25,6 +26,9 @@ module lce_slope_divider #(
   logic [DIVISOR_BITS-1:0] remainder_next;
   logic [COUNT_BITS-1:0]   count;
   logic                    running;
+  logic                    datapath_enable;
+  logic                    divisor_clk;
+  logic                    work_clk;
 
   // Radix 4: the shifted remainder is compared with all three multiples at
   // once, so no subtraction waits for another.
@@ -73,13 +77,36 @@ module lce_slope_divider #(
   end
 
   // DATAPATH
-  always_ff @(posedge clk) begin
+  // The divider runs for twelve cycles per tap, so its registers are clocked
+  // only from start to done, in two banks.
+  assign datapath_enable = start || running;
+
+  lce_clock_gate u_divisor_gate (
+    .clk        (clk),
+    .enable     (datapath_enable),
+    .test_enable(test_enable),
+    .gated_clk  (divisor_clk)
+  );
+
+  lce_clock_gate u_work_gate (
+    .clk        (clk),
+    .enable     (datapath_enable),
+    .test_enable(test_enable),
+    .gated_clk  (work_clk)
+  );
+
+  always_ff @(posedge divisor_clk) begin
     if (start) begin
-      remainder <= '0;
-      work <= WORK_BITS'(dividend);
       multiple[1] <= (DIVISOR_BITS + 2)'(divisor);
       multiple[2] <= (DIVISOR_BITS + 2)'({divisor, 1'b0});
       multiple[3] <= (DIVISOR_BITS + 2)'(divisor) + (DIVISOR_BITS + 2)'({divisor, 1'b0});
+    end
+  end
+
+  always_ff @(posedge work_clk) begin
+    if (start) begin
+      remainder <= '0;
+      work <= WORK_BITS'(dividend);
     end else if (running) begin
       remainder <= remainder_next;
       work <= {work[WORK_BITS-3:0], digit};
