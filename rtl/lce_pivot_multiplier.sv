@@ -7,6 +7,7 @@ module lce_pivot_multiplier
 (
   input  logic                     clk,
   input  logic                     rst_n,
+  input  logic                     test_enable,
   input  logic                     in_valid,
   input  logic signed [Q_BITS-1:0] value,
   input  logic [RCP_BITS-1:0]      scale,
@@ -36,6 +37,10 @@ module lce_pivot_multiplier
   logic [TAG_BITS-1:0]            tag_in;
   logic [TAG_BITS-1:0]            tag_partial;
   logic [TAG_BITS-1:0]            tag_product;
+  logic                           pipeline_enable;
+  logic                           operand_clk;
+  logic                           partial_clk;
+  logic                           result_clk;
 
   // VALID PIPELINE
   always_ff @(posedge clk or negedge rst_n) begin
@@ -54,24 +59,51 @@ module lce_pivot_multiplier
 
   assign busy = valid_in | valid_partial | valid_product | out_valid;
 
-  // TAG PIPELINE
-  always_ff @(posedge clk) begin
-    tag_in <= in_tag;
-    tag_partial <= tag_in;
-    tag_product <= tag_partial;
-    out_tag <= tag_product;
-  end
+  // CLOCK GATES
+  // The data and tags matter only beside a valid, so the pipeline is clocked
+  // while a value enters or any stage holds one. Three gates on that enable
+  // keep each below 64 flops.
+  assign pipeline_enable = in_valid || busy;
 
-  // OPERAND REGISTERS
-  always_ff @(posedge clk) begin
-    value_in <= value;
-    scale_in <= scale;
+  lce_clock_gate u_operand_gate (
+    .clk        (clk),
+    .enable     (pipeline_enable),
+    .test_enable(test_enable),
+    .gated_clk  (operand_clk)
+  );
+
+  lce_clock_gate u_partial_gate (
+    .clk        (clk),
+    .enable     (pipeline_enable),
+    .test_enable(test_enable),
+    .gated_clk  (partial_clk)
+  );
+
+  lce_clock_gate u_result_gate (
+    .clk        (clk),
+    .enable     (pipeline_enable),
+    .test_enable(test_enable),
+    .gated_clk  (result_clk)
+  );
+
+  // TAG PIPELINE AND OPERANDS
+  always_ff @(posedge operand_clk) begin
+    if (pipeline_enable) begin
+      tag_in <= in_tag;
+      tag_partial <= tag_in;
+      tag_product <= tag_partial;
+      out_tag <= tag_product;
+      value_in <= value;
+      scale_in <= scale;
+    end
   end
 
   // PARTIAL PRODUCTS
-  always_ff @(posedge clk) begin
-    partial_low <= value_in * signed'({1'b0, scale_in[LOW_BITS-1:0]});
-    partial_high <= value_in * signed'({1'b0, scale_in[RCP_BITS-1:LOW_BITS]});
+  always_ff @(posedge partial_clk) begin
+    if (pipeline_enable) begin
+      partial_low <= value_in * signed'({1'b0, scale_in[LOW_BITS-1:0]});
+      partial_high <= value_in * signed'({1'b0, scale_in[RCP_BITS-1:LOW_BITS]});
+    end
   end
 
   // SUM WITH ROUNDING CONSTANT
@@ -79,19 +111,18 @@ module lce_pivot_multiplier
                      + PRODUCT_BITS'(partial_low)
                      + PRODUCT_BITS'(1 << (FRACTION_BITS - 1));
 
-  always_ff @(posedge clk) begin
-    shifted <= SHIFTED_BITS'(product_sum >>> FRACTION_BITS);
-  end
-
   // SATURATE
   assign overflow = (shifted[SHIFTED_BITS-1:Q_BITS-1] != '0)
                   & (shifted[SHIFTED_BITS-1:Q_BITS-1] != '1);
 
-  always_ff @(posedge clk) begin
-    if (overflow) begin
-      result <= {shifted[SHIFTED_BITS-1], {(Q_BITS-1){~shifted[SHIFTED_BITS-1]}}};
-    end else begin
-      result <= shifted[Q_BITS-1:0];
+  always_ff @(posedge result_clk) begin
+    if (pipeline_enable) begin
+      shifted <= SHIFTED_BITS'(product_sum >>> FRACTION_BITS);
+      if (overflow) begin
+        result <= {shifted[SHIFTED_BITS-1], {(Q_BITS-1){~shifted[SHIFTED_BITS-1]}}};
+      end else begin
+        result <= shifted[Q_BITS-1:0];
+      end
     end
   end
 

@@ -4,6 +4,7 @@ module lce_reciprocal
 (
   input  logic                     clk,
   input  logic                     rst_n,
+  input  logic                     test_enable,
   input  logic                     start,
   input  logic signed [Q_BITS-1:0] pivot,
   output logic                     done,
@@ -28,6 +29,8 @@ module lce_reciprocal
   logic [TRIAL_BITS-1:0]   trial_three;
   logic [1:0]              digit;
   logic [DIVISOR_BITS-1:0] remainder_next;
+  logic                    datapath_enable;
+  logic                    datapath_clk;
 
   // CONTROL
   always_ff @(posedge clk or negedge rst_n) begin
@@ -69,9 +72,19 @@ module lce_reciprocal
     end
   end
 
+  // DATAPATH
+  assign datapath_enable = start || (steps_left != '0);
+
+  lce_clock_gate u_datapath_gate (
+    .clk        (clk),
+    .enable     (datapath_enable),
+    .test_enable(test_enable),
+    .gated_clk  (datapath_clk)
+  );
+
   // The upper 13 dividend bits leave a partial remainder of 2^12. It is below
   // every divisor that is not clipped, and the division starts from it.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge datapath_clk) begin
     if (start) begin
       divisor <= pivot[DIVISOR_BITS-1:0];
       divisor_triple <= (DIVISOR_BITS+2)'(pivot[DIVISOR_BITS-1:0])

@@ -418,6 +418,7 @@ module lce_solver
   lce_reciprocal u_reciprocal (
     .clk     (clk),
     .rst_n   (rst_n),
+    .test_enable(test_enable),
     .start   (reciprocal_start),
     .pivot   (lane_result[column[1:0]]),
     .done    (reciprocal_done),
@@ -435,6 +436,7 @@ module lce_solver
   ) u_pivot_multiplier (
     .clk      (clk),
     .rst_n    (rst_n),
+    .test_enable(test_enable),
     .in_valid (pivot_in_valid),
     .value    (vector_value),
     .scale    (pivot_scale),
