@@ -96,6 +96,8 @@ module lce_interp
   logic [COUNT_BITS-1:0]       segments_since_k;
   logic [2:0]                  field_slot;
   logic [2:0]                  slot_now;
+  logic                        number_clk;
+  logic                        since_clk;
 
   // Rings
   logic                        active;              // bank that holds the current pair
@@ -293,12 +295,7 @@ module lce_interp
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      segment_number <= '0;
-      segment_count <= '0;
-      field_segments <= '0;
-      segments_since_k <= '0;
       field_slot <= '0;
-      wait_slot <= '0;
       next_is_k <= 1'b0;
       next_before_k <= 1'b0;
     end else begin
@@ -307,20 +304,53 @@ module lce_interp
       if (slot_clear) begin
         field_slot <= slot_index;
       end
-      if (strobe) begin
-        segment_number <= next_number;
-        if (field_sync) begin
-          field_segments <= segment_count;
-          segment_count <= COUNT_BITS'(1);
-        end else if (segment_count != '1) begin
-          segment_count <= segment_count + 1'b1;
-        end
-        if (at_k) begin
-          segments_since_k <= '0;
-          wait_slot <= slot_now;
-        end else if (segments_since_k != '1) begin
-          segments_since_k <= segments_since_k + 1'b1;
-        end
+    end
+  end
+
+  // The segment counters move once per strobe, about once in 9,000 cycles,
+  // and are clocked only then, by two gates of at most 35 flops.
+  lce_clock_gate u_number_gate (
+    .clk        (clk),
+    .enable     (strobe),
+    .test_enable(test_enable),
+    .gated_clk  (number_clk)
+  );
+
+  lce_clock_gate u_since_gate (
+    .clk        (clk),
+    .enable     (strobe),
+    .test_enable(test_enable),
+    .gated_clk  (since_clk)
+  );
+
+  always_ff @(posedge number_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      segment_number <= '0;
+      segment_count <= '0;
+    end else if (strobe) begin
+      segment_number <= next_number;
+      if (field_sync) begin
+        segment_count <= COUNT_BITS'(1);
+      end else if (segment_count != '1) begin
+        segment_count <= segment_count + 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge since_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      field_segments <= '0;
+      segments_since_k <= '0;
+      wait_slot <= '0;
+    end else if (strobe) begin
+      if (field_sync) begin
+        field_segments <= segment_count;
+      end
+      if (at_k) begin
+        segments_since_k <= '0;
+        wait_slot <= slot_now;
+      end else if (segments_since_k != '1) begin
+        segments_since_k <= segments_since_k + 1'b1;
       end
     end
   end
