@@ -245,6 +245,9 @@ module lce_interp
   logic                        window_pending;
   logic                        window_is_history;
   logic [7:0]                  window_held_address;
+  logic                        window_abandon;      // history read ended by a freeze
+  logic                        window_load;
+  logic                        window_clk;
 
   // ENTRY FIELDS
   function automatic logic [LAG_BITS-1:0] lag_of(input logic [ENTRY_BITS-1:0] entry);
@@ -1158,13 +1161,14 @@ module lce_interp
     tap_position = 4'd15 - (window_held_address[3:0] - turn);
   end
 
+  assign window_abandon = window_pending && window_is_history && freeze && !window_request;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       window_pending <= 1'b0;
       window_is_history <= 1'b0;
       window_held_address <= '0;
       window_valid <= 1'b0;
-      window_data <= '0;
       tap_taken <= 1'b0;
     end else begin
       window_valid <= 1'b0;
@@ -1175,22 +1179,42 @@ module lce_interp
       end else if (window_pending && !window_is_history) begin
         window_pending <= 1'b0;
         tap_taken <= 1'b1;
-      end else if (window_pending && freeze) begin
+      end else if (window_abandon) begin
         window_pending <= 1'b0;
         window_valid <= 1'b1;
-        window_data <= history_dout;
       end else if (window_read) begin
         window_pending <= 1'b0;
       end
       if (return_tag == TAG_WINDOW) begin
         window_valid <= 1'b1;
-        window_data <= history_dout;
       end
       if (tap_taken) begin
         tap_taken <= 1'b0;
         window_valid <= 1'b1;
-        window_data <= current_loaded ? {6'd0, lag_of(tap_entry), segment_amp(acc_of(tap_entry))} : 32'd0;
       end
+    end
+  end
+
+  // The word changes only as a window read ends, so it is clocked only while
+  // one is pending, returning or taking its tap.
+  assign window_load = window_pending || (return_tag == TAG_WINDOW) || tap_taken;
+
+  lce_clock_gate u_window_gate (
+    .clk        (clk),
+    .enable     (window_load),
+    .test_enable(test_enable),
+    .gated_clk  (window_clk)
+  );
+
+  always_ff @(posedge window_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      window_data <= '0;
+    end else if (tap_taken) begin
+      window_data <= current_loaded ? {6'd0, lag_of(tap_entry), segment_amp(acc_of(tap_entry))} : 32'd0;
+    end else if (return_tag == TAG_WINDOW) begin
+      window_data <= history_dout;
+    end else if (window_abandon) begin
+      window_data <= history_dout;
     end
   end
 
