@@ -516,9 +516,75 @@ and every flop shifts on its own domain's clock. The 16 chains are split by
 domain (0 to 14 on ``clk``, 15 on ``apb_clk``), and no chain ends on a
 synchronizer's first stage. The macros' BIST clock is ``clk``.
 
-Clock gates (``lce_clock_gate`` around sg13g2_slgcp_1, test enable on
-``scan_en``) stop the lag lanes, the picker and the solver lanes while they are
-idle. SRAM clocks are not gated.
+Clock gates are ``lce_clock_gate`` around sg13g2_slgcp_1, with the test
+enable on ``scan_en``, so every gate is open while the chains shift. The
+first five rows below stop whole units while they are idle. The others gate
+register banks that load in a small fraction of cycles, and those registers
+keep their own load condition as well, so the function never depends on the
+gate. Such a gate either drives at most eight flops itself (a leaf gate, as in
+``lce_gated_register``) or feeds a clock subtree of at most 64 flops. Its
+enable comes from flops through a few gates, or from a path with more than
+3 ns of slack, because the gate is clocked earlier than its registers. SRAM
+clocks are not gated.
+
+.. list-table::
+   :header-rows: 1
+
+   * - registers
+     - gates
+     - open while
+   * - lag lanes, by lane group (``u_correlator``)
+     - one per group
+     - the correlator is busy, piped to each group
+   * - picker candidate and entries (``u_picker``)
+     - 2
+     - candidates on a result, a clear, a freeze or a held candidate, and
+       entries on a candidate or a clear
+   * - Gram builder datapath (``u_gram``)
+     - 1
+     - the Gram builder is busy
+   * - interpolator tap rings (``u_interp``)
+     - one per bank
+     - the bank turns
+   * - solver lanes (``u_solver``)
+     - 1
+     - the solver's phase is not idle
+   * - BIST port registers (``u_bist``)
+     - 18, leaf
+     - ``bist_en`` is high
+   * - BIST macro-side registers (``u_bist``)
+     - 18, leaf
+     - ``bist_en`` was high a cycle earlier
+   * - ``bist_dout``
+     - 8, leaf
+     - a BIST read returns
+   * - memory output registers (each wrapper)
+     - 4 or 8, leaf
+     - either port read the macro, or wrote through it, a cycle earlier
+   * - matrix store write data (``u_gram``, ``u_solver``)
+     - 8 each, leaf
+     - a write, or the cycle after one, when the word returns to zero
+   * - set-up data (``u_interp``)
+     - 4
+     - the set-up runs or one of its reads returns
+   * - segment counters (``u_interp``)
+     - 2
+     - the segment strobe
+   * - ``tap_entry`` and ``window_data`` (``u_interp``)
+     - 5 leaf, and 1
+     - a window read is pending, returns or takes its tap
+   * - slope divider datapath (``u_interp``)
+     - 2
+     - a division starts or runs
+   * - pivot multiplier pipeline (``u_solver``)
+     - 3
+     - a value enters or any stage holds one
+   * - reciprocal datapath (``u_solver``)
+     - 1
+     - a division starts or has steps left
+
+The store write data must return to zero after each write, because the Gram
+builder and the solver share the macro's data input through an OR.
 
 Scan test
 ---------
