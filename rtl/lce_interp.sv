@@ -187,6 +187,7 @@ module lce_interp
   logic                        queue_pop;
   logic                        queue_push;
   logic                        queue_full;
+  logic                        queue_clock_enable;
   logic [3:0]                  fetch_index;
   logic [2:0]                  fetch_slot;
   logic                        fetch_enable;
@@ -840,13 +841,29 @@ module lce_interp
     end
   end
 
-  // The queue shifts toward entry 0, which is always the slope in use.
-  always_ff @(posedge clk) begin
-    for (int e = 0; e < QUEUE_DEPTH; e++) begin
+  // The queue shifts toward entry 0, which is always the slope in use. Each
+  // entry has its own gate, opened by a push, a burst that pops or a step
+  // pass. The gates take tap_valid rather than word_taken, so that tap_ready
+  // reaches no gate enable.
+  assign queue_clock_enable = queue_push || (tap_valid && burst_pop) || pass_active;
+
+  for (genvar e = 0; e < QUEUE_DEPTH; e++) begin : g_queue
+    localparam int ABOVE = (e < QUEUE_DEPTH - 1) ? e + 1 : e;
+
+    logic entry_clk;
+
+    lce_clock_gate u_gate (
+      .clk        (clk),
+      .enable     (queue_clock_enable),
+      .test_enable(test_enable),
+      .gated_clk  (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
       if (queue_push && 3'(e) == queue_count - 3'(queue_pop)) begin
         queue[e] <= history_dout[SLOPE_BITS-1:0];
       end else if (queue_pop && e < QUEUE_DEPTH - 1) begin
-        queue[e] <= queue[e+1];
+        queue[e] <= queue[ABOVE];
       end
     end
   end
