@@ -524,8 +524,8 @@ keep their own load condition as well, so the function never depends on the
 gate. Such a gate either drives at most eight flops itself (a leaf gate, as in
 ``lce_gated_register``) or feeds a clock subtree of at most 64 flops. Its
 enable comes from flops through a few gates, or from a path with more than
-3 ns of slack, because the gate is clocked earlier than its registers. SRAM
-clocks are not gated.
+3 ns of slack, because the gate is clocked earlier than its registers. For the
+same reason ``tap_ready`` reaches no gate enable. SRAM clocks are not gated.
 
 .. list-table::
    :header-rows: 1
@@ -567,6 +567,9 @@ clocks are not gated.
    * - set-up data (``u_interp``)
      - 4
      - the set-up runs or one of its reads returns
+   * - slope queue (``u_interp``)
+     - one per entry
+     - a slope is pushed, a burst that pops is on the link, or a step pass runs
    * - segment counters (``u_interp``)
      - 2
      - the segment strobe
