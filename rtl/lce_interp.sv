@@ -850,7 +850,8 @@ module lce_interp
   for (genvar e = 0; e < QUEUE_DEPTH; e++) begin : g_queue
     localparam int ABOVE = (e < QUEUE_DEPTH - 1) ? e + 1 : e;
 
-    logic entry_clk;
+    logic                  entry_clk;
+    logic [SLOPE_BITS-1:0] entry;
 
     lce_clock_gate u_gate (
       .clk        (clk),
@@ -861,11 +862,13 @@ module lce_interp
 
     always_ff @(posedge entry_clk) begin
       if (queue_push && 3'(e) == queue_count - 3'(queue_pop)) begin
-        queue[e] <= history_dout[SLOPE_BITS-1:0];
+        entry <= history_dout[SLOPE_BITS-1:0];
       end else if (queue_pop && e < QUEUE_DEPTH - 1) begin
-        queue[e] <= queue[ABOVE];
+        entry <= queue[ABOVE];
       end
     end
+
+    assign queue[e] = entry;
   end
 
   // PAIR SWITCH AND SEGMENT INDEX
