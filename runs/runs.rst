@@ -163,3 +163,14 @@ without fill.
      - 61,786
      - 1,000,536
      - release_1_0_1.rst
+   * - gating-cts
+     - 6a12aa6
+     - clock tree, 116 clock gates
+     - +0.112
+     - 0
+     - +0.065
+     - not routed
+     - not routed
+     - 62,807
+     - 1,021,730
+     - clock_gating.rst
