@@ -1,4 +1,6 @@
 source [file join [file dirname [info script]] .. flow common.tcl]
+
+# The table is read beside running stages, so it takes half the flow's threads.
 set_thread_count 4
 
 read_lefs
