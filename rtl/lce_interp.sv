@@ -96,6 +96,8 @@ module lce_interp
   logic [COUNT_BITS-1:0]       segments_since_k;
   logic [2:0]                  field_slot;
   logic [2:0]                  slot_now;
+  logic                        number_clk;
+  logic                        since_clk;
 
   // Rings
   logic                        active;              // bank that holds the current pair
@@ -163,6 +165,12 @@ module lce_interp
   logic [2:0]                  pending_slot;
   logic [COUNT_BITS-1:0]       pending_segments;
   logic                        pending_pair_valid;
+  logic                        setup_clock_enable;
+  logic                        gathering;           // waiting for the two amplitudes of a tap
+  logic                        word_clk;
+  logic                        amp_clk;
+  logic                        carried_clk;
+  logic                        slope_clk;
 
   // History port and read return
   logic                        slope_read;
@@ -179,6 +187,7 @@ module lce_interp
   logic                        queue_pop;
   logic                        queue_push;
   logic                        queue_full;
+  logic                        queue_clock_enable;
   logic [3:0]                  fetch_index;
   logic [2:0]                  fetch_slot;
   logic                        fetch_enable;
@@ -237,6 +246,9 @@ module lce_interp
   logic                        window_pending;
   logic                        window_is_history;
   logic [7:0]                  window_held_address;
+  logic                        window_abandon;      // history read ended by a freeze
+  logic                        window_load;
+  logic                        window_clk;
 
   // ENTRY FIELDS
   function automatic logic [LAG_BITS-1:0] lag_of(input logic [ENTRY_BITS-1:0] entry);
@@ -287,12 +299,7 @@ module lce_interp
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      segment_number <= '0;
-      segment_count <= '0;
-      field_segments <= '0;
-      segments_since_k <= '0;
       field_slot <= '0;
-      wait_slot <= '0;
       next_is_k <= 1'b0;
       next_before_k <= 1'b0;
     end else begin
@@ -301,20 +308,53 @@ module lce_interp
       if (slot_clear) begin
         field_slot <= slot_index;
       end
-      if (strobe) begin
-        segment_number <= next_number;
-        if (field_sync) begin
-          field_segments <= segment_count;
-          segment_count <= COUNT_BITS'(1);
-        end else if (segment_count != '1) begin
-          segment_count <= segment_count + 1'b1;
-        end
-        if (at_k) begin
-          segments_since_k <= '0;
-          wait_slot <= slot_now;
-        end else if (segments_since_k != '1) begin
-          segments_since_k <= segments_since_k + 1'b1;
-        end
+    end
+  end
+
+  // The segment counters move once per strobe, about once in 9,000 cycles,
+  // and are clocked only then, by two gates of at most 35 flops.
+  lce_clock_gate u_number_gate (
+    .clk        (clk),
+    .enable     (strobe),
+    .test_enable(test_enable),
+    .gated_clk  (number_clk)
+  );
+
+  lce_clock_gate u_since_gate (
+    .clk        (clk),
+    .enable     (strobe),
+    .test_enable(test_enable),
+    .gated_clk  (since_clk)
+  );
+
+  always_ff @(posedge number_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      segment_number <= '0;
+      segment_count <= '0;
+    end else if (strobe) begin
+      segment_number <= next_number;
+      if (field_sync) begin
+        segment_count <= COUNT_BITS'(1);
+      end else if (segment_count != '1) begin
+        segment_count <= segment_count + 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge since_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      field_segments <= '0;
+      segments_since_k <= '0;
+      wait_slot <= '0;
+    end else if (strobe) begin
+      if (field_sync) begin
+        field_segments <= segment_count;
+      end
+      if (at_k) begin
+        segments_since_k <= '0;
+        wait_slot <= slot_now;
+      end else if (segments_since_k != '1) begin
+        segments_since_k <= segments_since_k + 1'b1;
       end
     end
   end
@@ -618,28 +658,67 @@ module lce_interp
     end
   end
 
-  // Words read by the set-up and the pass data of the pending bank.
-  always_ff @(posedge clk) begin
-    if (return_tag == TAG_SETUP) begin
-      if (setup_state == SETUP_GATHER_WAIT || setup_state == SETUP_GATHER_START) begin
-        if (read_start[2]) begin
-          amp_start <= history_dout[Q_BITS-1:0];
-        end else begin
-          amp_end <= history_dout[Q_BITS-1:0];
-        end
-      end else begin
-        next_lag <= history_dout[16 +: LAG_BITS];
-        next_key <= magnitude(history_dout[Q_BITS-1:0]);
-      end
+  // SET-UP DATA
+  // Words read by the set-up and the pass data of the pending bank move only
+  // while the set-up runs or one of its reads returns. Four gates on that
+  // condition clock them, none for more than 64 flops.
+  assign setup_clock_enable = (setup_state != SETUP_IDLE) || (return_tag == TAG_SETUP);
+  assign gathering = (setup_state == SETUP_GATHER_WAIT) || (setup_state == SETUP_GATHER_START);
+
+  lce_clock_gate u_word_gate (
+    .clk        (clk),
+    .enable     (setup_clock_enable),
+    .test_enable(test_enable),
+    .gated_clk  (word_clk)
+  );
+
+  lce_clock_gate u_amp_gate (
+    .clk        (clk),
+    .enable     (setup_clock_enable),
+    .test_enable(test_enable),
+    .gated_clk  (amp_clk)
+  );
+
+  lce_clock_gate u_carried_gate (
+    .clk        (clk),
+    .enable     (setup_clock_enable),
+    .test_enable(test_enable),
+    .gated_clk  (carried_clk)
+  );
+
+  lce_clock_gate u_slope_gate (
+    .clk        (clk),
+    .enable     (setup_clock_enable),
+    .test_enable(test_enable),
+    .gated_clk  (slope_clk)
+  );
+
+  always_ff @(posedge word_clk) begin
+    if (return_tag == TAG_SETUP && !gathering) begin
+      next_lag <= history_dout[16 +: LAG_BITS];
+      next_key <= magnitude(history_dout[Q_BITS-1:0]);
     end
     if ((setup_state == SETUP_MATCH_WAIT || setup_state == SETUP_ADD_WAIT) && next_ready) begin
       word_lag <= next_lag;
       word_key <= next_key;
     end
+  end
+
+  always_ff @(posedge amp_clk) begin
+    if (return_tag == TAG_SETUP && gathering) begin
+      if (read_start[2]) begin
+        amp_start <= history_dout[Q_BITS-1:0];
+      end else begin
+        amp_end <= history_dout[Q_BITS-1:0];
+      end
+    end
     if (setup_state == SETUP_GATHER_END) begin
       amp_start <= '0;
       amp_end <= '0;
     end
+  end
+
+  always_ff @(posedge carried_clk) begin
     if (setup_state == SETUP_ADD_WAIT) begin
       carried <= {next_lag, next_key, 5'd0, 1'b1, next_pick};
     end else if (setup_state == SETUP_ADD_PASS) begin
@@ -651,6 +730,9 @@ module lce_interp
         carried <= head;
       end
     end
+  end
+
+  always_ff @(posedge slope_clk) begin
     if (setup_state == SETUP_DIVIDE) begin
       product <= '0;
       slope_held <= slope_value;
@@ -707,6 +789,7 @@ module lce_interp
   lce_slope_divider u_divider (
     .clk     (clk),
     .rst_n   (rst_n),
+    .test_enable(test_enable),
     .start   (divide_start),
     .dividend({difference_magnitude, 7'd0}),
     .divisor (pair_segments),
@@ -758,15 +841,34 @@ module lce_interp
     end
   end
 
-  // The queue shifts toward entry 0, which is always the slope in use.
-  always_ff @(posedge clk) begin
-    for (int e = 0; e < QUEUE_DEPTH; e++) begin
+  // The queue shifts toward entry 0, which is always the slope in use. Each
+  // entry has its own gate, opened by a push, a burst that pops or a step
+  // pass. The gates take tap_valid rather than word_taken, so that tap_ready
+  // reaches no gate enable.
+  assign queue_clock_enable = queue_push || (tap_valid && burst_pop) || pass_active;
+
+  for (genvar e = 0; e < QUEUE_DEPTH; e++) begin : g_queue
+    localparam int ABOVE = (e < QUEUE_DEPTH - 1) ? e + 1 : e;
+
+    logic                  entry_clk;
+    logic [SLOPE_BITS-1:0] entry;
+
+    lce_clock_gate u_gate (
+      .clk        (clk),
+      .enable     (queue_clock_enable),
+      .test_enable(test_enable),
+      .gated_clk  (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
       if (queue_push && 3'(e) == queue_count - 3'(queue_pop)) begin
-        queue[e] <= history_dout[SLOPE_BITS-1:0];
+        entry <= history_dout[SLOPE_BITS-1:0];
       end else if (queue_pop && e < QUEUE_DEPTH - 1) begin
-        queue[e] <= queue[e+1];
+        entry <= queue[ABOVE];
       end
     end
+
+    assign queue[e] = entry;
   end
 
   // PAIR SWITCH AND SEGMENT INDEX
@@ -1054,9 +1156,15 @@ module lce_interp
 
   assign return_tag = read_tag[2];
 
-  always_ff @(posedge clk) begin
-    tap_entry <= active ? bank_tap[1] : bank_tap[0];
-  end
+  // A TAP window read takes the entry in the cycle after window_pending, so
+  // the entry is sampled only while a window read is pending.
+  lce_gated_register #(.WIDTH(ENTRY_BITS)) u_tap_entry (
+    .clk        (clk),
+    .test_enable(test_enable),
+    .load       (window_pending),
+    .d          (active ? bank_tap[1] : bank_tap[0]),
+    .q          (tap_entry)
+  );
 
   // WINDOW
   // A TAP read picks the tap from the ring at its current turn. A history
@@ -1073,13 +1181,14 @@ module lce_interp
     tap_position = 4'd15 - (window_held_address[3:0] - turn);
   end
 
+  assign window_abandon = window_pending && window_is_history && freeze && !window_request;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       window_pending <= 1'b0;
       window_is_history <= 1'b0;
       window_held_address <= '0;
       window_valid <= 1'b0;
-      window_data <= '0;
       tap_taken <= 1'b0;
     end else begin
       window_valid <= 1'b0;
@@ -1090,22 +1199,42 @@ module lce_interp
       end else if (window_pending && !window_is_history) begin
         window_pending <= 1'b0;
         tap_taken <= 1'b1;
-      end else if (window_pending && freeze) begin
+      end else if (window_abandon) begin
         window_pending <= 1'b0;
         window_valid <= 1'b1;
-        window_data <= history_dout;
       end else if (window_read) begin
         window_pending <= 1'b0;
       end
       if (return_tag == TAG_WINDOW) begin
         window_valid <= 1'b1;
-        window_data <= history_dout;
       end
       if (tap_taken) begin
         tap_taken <= 1'b0;
         window_valid <= 1'b1;
-        window_data <= current_loaded ? {6'd0, lag_of(tap_entry), segment_amp(acc_of(tap_entry))} : 32'd0;
       end
+    end
+  end
+
+  // The word changes only as a window read ends, so it is clocked only while
+  // one is pending, returning or taking its tap.
+  assign window_load = window_pending || (return_tag == TAG_WINDOW) || tap_taken;
+
+  lce_clock_gate u_window_gate (
+    .clk        (clk),
+    .enable     (window_load),
+    .test_enable(test_enable),
+    .gated_clk  (window_clk)
+  );
+
+  always_ff @(posedge window_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      window_data <= '0;
+    end else if (tap_taken) begin
+      window_data <= current_loaded ? {6'd0, lag_of(tap_entry), segment_amp(acc_of(tap_entry))} : 32'd0;
+    end else if (return_tag == TAG_WINDOW) begin
+      window_data <= history_dout;
+    end else if (window_abandon) begin
+      window_data <= history_dout;
     end
   end
 
