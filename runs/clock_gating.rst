@@ -135,9 +135,40 @@ One of the five ``tap_entry`` gates drives only bits that nothing reads, so
 synthesis removes it with its flops, as it did those flops in 1.0.1. Every
 other gate in the RTL is an sg13g2_slgcp_1 in the netlist.
 
+Routed run
+----------
+
+The flow then ran on to the final database at the same commit. The second ECO
+round started from setup +0.029 ns and hold +0.030 ns with one electrical
+violation, and ended at 63,533 cells and 52.3% utilization over
+the L (1.0.1: 61,786 cells). On that database the sign-off command gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 1.0.1
+     - gated
+   * - ``power_mw``
+     - 35.09
+     - 25.64
+   * - ``clock_power_mw``
+     - 18.76
+     - 15.31
+   * - ``sequential_power_mw``
+     - 14.78
+     - 8.73
+   * - ``combinational_power_mw``
+     - 1.40
+     - 1.45
+   * - equivalence of the final and synthesized netlists
+     - pass
+     - pass
+
 Not yet checked
 ---------------
 
-Power, equivalence and the final netlist's gate simulation need the routed
-database, and timing after routing and the ECO is not yet known. The target of
-28.0 mW rests on a routed run with the sign-off power check.
+Only the equivalence and power checks ran on the routed database. Its timing,
+electrical, DRC, LVS, IR drop and the final netlist's gate simulation are not
+yet checked by the sign-off command, and the utilization of 52.3% is above
+release 1.0.1's.
