@@ -6,6 +6,7 @@ SIGNOFF_CONFIG := signoff/lambro_ce.toml
 SIGNOFF := signoff run $(SIGNOFF_CONFIG) -j 8
 
 .PHONY: ci model-test bench function early reset-check check-scan check-scan-fault synthesis-repeat tie-loads tie-loads-fault timing-excerpt
+.PHONY: power-by-unit clock-tree-power enable-slack
 
 # VERIFICATION
 model-test:
@@ -33,6 +34,22 @@ synthesis-repeat: $(BUILD)/1_synth.v
 timing-excerpt: $(BUILD)/final.odb $(VIEWS)/lambro_ce_slow.spef $(VIEWS)/lambro_ce_fast.spef
 	VIEW_MODE=func $(OPENROAD) scripts/timing_excerpt.tcl > $(BUILD)/logs/timing_func.log
 	VIEW_MODE=shift $(OPENROAD) scripts/timing_excerpt.tcl > $(BUILD)/logs/timing_shift.log
+
+# POWER BREAKDOWN
+# Sign-off's per-instance power by unit and cell kind, the clock network of the final database by
+# size and level on the same run's activity, and the slack at the D pins of free-running banks.
+POWER_RUN ?= build/signoff/full
+
+power-by-unit:
+	python3 scripts/power_by_unit.py $(POWER_RUN)/power/instances.tsv $(POWER_RUN)/activity/activity.tcl
+
+clock-tree-power: $(BUILD)/final.odb $(VIEWS)/lambro_ce_slow.spef
+	TREE_ODB=$(BUILD)/final.odb TREE_SPEF=$(VIEWS)/lambro_ce_typical.spef \
+	  TREE_ACTIVITY=$(POWER_RUN)/activity/activity.tcl TREE_REPORT=$(BUILD)/reports/clock_tree_power.txt \
+	  $(OPENROAD) scripts/clock_tree_power.tcl > $(BUILD)/logs/clock_tree_power.log
+
+enable-slack: $(BUILD)/final.odb $(VIEWS)/lambro_ce_slow.spef
+	SLACK_REPORT=$(BUILD)/reports/enable_slack.tsv $(OPENROAD) scripts/enable_slack.tcl > $(BUILD)/logs/enable_slack.log
 
 # TIE CELLS BY THE PINS THEY DRIVE
 tie-loads: $(BUILD)/$(CHECK_STAGE).odb

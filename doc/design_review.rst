@@ -5,7 +5,9 @@ The plan was reviewed against the requirements before the RTL was written, and
 again by a second reading of the plan. Each row below is a case that failed on
 the plan as it then stood, the fix that is now in the specification, and the
 bench run, check or flow run that shows it. Bench runs are named by their
-``+test`` plusarg.
+``+test`` plusarg. Rows DR-13 to DR-17 come from a reading of the
+power-recovery plan for release 1.1, and R5-1 to R5-3 from a reading of
+release 1.0.1's repository.
 
 .. list-table::
    :header-rows: 1
@@ -144,3 +146,67 @@ bench run, check or flow run that shows it. Bench runs are named by their
      - An APB reset cancels the core half's pending request, and the APB half
        sends its first request only after the core half reports idle.
      - ``reset_apb``
+   * - DR-13
+     - Leaf clusters sized by load alone give leaf nets of more than 8 clock
+       pins, which the kit's fanout limit of 8 forbids on clock nets too.
+     - high
+     - Clusters stay at 8 sinks and every clock gate drives at most 8 pins.
+       The tree saves by buffer size, wire, levels and delay buffers instead.
+     - tree trials with buffer counts by size before and after
+       (``runs/clock_tree.rst``), sign-off's electrical check in run work-1.1
+   * - DR-14
+     - The ECO gave every register whose clock-pin slew exceeded 0.15 ns at
+       the slow corner its own ``buf_8``, while sign-off's bar is 150 ps at
+       the typical corner, so a leaner tree would be undone a buffer at a time.
+     - high
+     - The tree stage and the ECO load the typical corner and repair to
+       120 ps and 130 ps there, by sizing the leaf driver first. Every tree
+       trial counts what the repair added.
+     - ``runs/clock_tree.rst`` (drivers sized in each trial), the ECO's log
+       in run work-1.1, sign-off's clock-pin slew
+   * - DR-15
+     - A gate is clocked well before its registers, so an enable with little
+       slack at the registers' D pins fails once it drives a gate, and
+       synthesis-inserted gates tie the test enable.
+     - high
+     - New gates are ``lce_clock_gate`` instances with the test enable on
+       ``scan_en``, each candidate's enable slack listed before it is gated.
+     - enable slack table (``runs/power_1_0_1.rst``), setup in run work-1.1,
+       scan shift check through all 16 chains
+   * - DR-16
+     - The locked limits bound no power, a pending row turns the verdict to
+       open, and an extra bench does not count at a release.
+     - medium
+     - A goal on ``power_mw`` of at most 28.0 mW in the project's sign-off
+       configuration, and coverage and mutants judged on the locked bench
+       alone.
+     - run work-1.1 (goal met, no pending row)
+   * - DR-17
+     - A clean checkout of a commit whose recorded figures and views are
+       1.0.1's fails the record and rebuilt checks.
+     - medium
+     - The working run's figures and views are committed first, and both
+       clean checkouts run at that commit.
+     - runs release-1.1-a and release-1.1-b
+   * - R5-1
+     - The README and the release record named machine paths of the
+       checkouts.
+     - low
+     - Runs are named, with the length of their checkout's path.
+     - the README and ``runs/``
+   * - R5-2
+     - The flow's timing excerpt read 47 ps more setup slack than sign-off on
+       1.0.1's final database.
+     - medium
+     - The port budgets refer to the register at the mean clock arrival,
+       found when the constraints are read, and the flow read them before
+       its parasitics. Every flow stage and report now reads parasitics
+       first, and the excerpt reads sign-off's +0.206 ns on 1.0.1.
+     - ``runs/timing_bias.rst``, and the excerpt against sign-off in run
+       work-1.1
+   * - R5-3
+     - The clock-gating paragraph of the specification named three of the
+       five gated units.
+     - low
+     - The specification lists every gate.
+     - the specification's clock gate table

@@ -645,6 +645,14 @@ an eighth of a cycle, and stays well inside the range over which the cell
 library characterizes input transitions (up to 2.5 ns). The library's own
 limit of 2.5 ns would let an edge take over a quarter of the period.
 
+Every clock pin must have at most 150 ps of slew at the typical corner. The
+clock-tree stage sizes up a leaf driver wherever a pin exceeds 120 ps on
+placement parasitics, and the routed ECO wherever one exceeds 130 ps on
+extracted parasitics. The 30 ps at the tree stage cover routed leaf wires
+that come out longer than their estimate, and the 20 ps at the ECO cover
+the repairs that follow the check in the same round, which move cells and
+wires without new extraction.
+
 The estimate takes ceil(768 / LANES) passes of 727 + LANES cycles. ``LANES``
 is 30, set from the first synthesis (the run record of the lane-count trial
 gives the counts), so the correlation takes 26 passes (19,709 cycles). The
@@ -773,3 +781,24 @@ leaves the chip room for its own signals. The feed points are written by
 ``scripts/feed_points.tcl`` into the sign-off configuration, and the
 integration notes give the same straps to the chip team.
 
+
+Power
+-----
+
+The block must take at most 28.0 mW on the bench's workload at the typical
+corner with extracted parasitics, a fifth below release 1.0.1's 35.1 mW.
+On the workload the correlator's four lane groups are open in about 27% of
+cycles, and most other units are idle between estimates.
+
+In 1.0.1 the clock network took 18.8 mW and the registers 14.8 mW. A flop
+clocked in every cycle takes about 4.5 uW of internal power at 115 MHz whether
+or not it loads, so power follows the count of free-running flops and the
+size of the tree that clocks them.
+
+- The tree uses buffers sized by load (``buf_2`` leaves and ``buf_8`` above
+  them). A ``buf_2`` leaf driving 8 flops keeps its pins well inside the
+  clock-pin slew bar, and its 2.6 fF input is a sixth of a ``buf_16``'s.
+- Every leaf net and every clock gate drives at most 8 clock pins, by the
+  kit's fanout limit, so 6,916 flops need at least 865 leaves.
+- Register banks that load in at most a few percent of cycles are gated, and
+  registers that load in most cycles, such as the capture pipeline, are not.

@@ -174,3 +174,25 @@ without fill.
      - 62,807
      - 1,021,730
      - clock_gating.rst
+   * - tree1
+     - 0cff9c3, 1.0.1's netlist with the new tree
+     - whole sign-off run, SIGNOFF FAIL (fanout at two clock roots, rebuilt, record)
+     - +0.197
+     - 0
+     - +0.078
+     - 0
+     - 0
+     - 61,275
+     - 946,570
+     - release_1_1.rst
+   * - work-1.1
+     - 1a8b1ed, new tree and 106 new clock gates
+     - whole sign-off run with --record, SIGNOFF FAIL (rebuilt only, before the views were committed)
+     - +0.039
+     - 0
+     - +0.052
+     - 0
+     - 0
+     - 63,167
+     - 976,615
+     - release_1_1.rst

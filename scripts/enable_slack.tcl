@@ -6,9 +6,9 @@ set_thread_count 4
 read_lefs
 read_libraries
 read_db $build/final.odb
+read_spef -corner slow $build/views/lambro_ce_slow.spef
 set ::clock_tree_built 1
 read_constraints
-read_spef -corner slow $build/views/lambro_ce_slow.spef
 
 # CLOCK SOURCE
 # Walks back from a clock pin through buffers and inverters. Answers gated when a clock gate drives
@@ -63,7 +63,9 @@ dict for {bank count} $flops {
   set slack [expr {[dict exists $worst $bank] ? [format %.3f [dict get $worst $bank]] : "none"}]
   lappend rows [list $bank $count $slack]
 }
-puts "bank\tflops\tworst_d_slack_slow_ns"
+set channel [open $::env(SLACK_REPORT) w]
+puts $channel "bank\tflops\tworst_d_slack_slow_ns"
 foreach row [lsort -integer -decreasing -index 1 [lsort -index 0 $rows]] {
-  puts [join $row "\t"]
+  puts $channel [join $row "\t"]
 }
+close $channel

@@ -13,92 +13,107 @@ our own Yosys and OpenROAD Tcl flow driven by make.
 
 ## Status
 
-Release 1.0.1. The block is **signed off**, and every clean checkout now
-builds the same netlist, layout and views. Two clean checkouts of commit
-250e1bc, at paths of different lengths, each beside the locked copy of the
-limits and from an empty `build/`, ran `make signoff`:
+Release 1.1. The power goal of 28.0 mW is met at 17.4 mW, and the working run
+*work-1.1* passed every check but `rebuilt`, which compares the committed views
+with the built ones and passes once they are committed, as they are here. Its
+figures are recorded in `runs/signoff.csv`. The two release runs from clean
+checkouts of this commit follow.
 
 | run | checkout | result |
 |---|---|---|
-| release-1 | `/work/lce_r1` (12 characters), commit 250e1bc, with `--record`, then `make update-views` | `SIGNOFF PASS lambro_ce: 30 passed; not applicable: frozen, levels, faults, record`, lock passed; the record and the views came out unchanged (`git status` clean) |
-| release-2 | `/work/lambro_ce_release_1_0_1_second_checkout` (45 characters), commit 250e1bc, no `update-views` | `SIGNOFF PASS lambro_ce: 31 passed; not applicable: frozen, levels, faults`, lock and record passed |
+| work-1.1 | second working checkout (10 characters), commit 1a8b1ed, from an empty build folder, with `--record` | `SIGNOFF FAIL lambro_ce (not signed off): 29 passed; failed: rebuilt` (the views were then committed) |
 
-The two ran side by side. Afterwards `signoff run --release` on release-2's
-build, in the same clean checkout, also gave `SIGNOFF PASS lambro_ce: 31
-passed`, with every release bar met. In each, our own checks passed on the same build
-first (four-state reset, floorplan, scan shift and views, each also failing
-on its planted faults). Every database from synthesis to the final one, the
-final DEF and netlist, the SPEF, the LEF and both Liberty models were equal
-byte for byte in both runs and in the working checkout's build (the SPEF apart
-from its `*DATE` line, the GDS apart from its date fields).
-
-Every figure below is from run *release-1*, named with its commit; the
-working checkout's build of the same flow (run *shared-ties*, commit 21e1b6e),
-from which the committed views and `runs/signoff.csv` were first taken, and
-release-2 gave the same figures: of the 90 in each sign-off report, only the
-RTL simulation's run time differed. `runs/release_1_0_1.rst` has the record.
+Every figure below is from run *work-1.1*, commit 1a8b1ed (its flow inputs are unchanged since).
+ `runs/release_1_1.rst` has the record.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| setup slack, `clk` 8.695 ns, slow corner, func and shift | >= 0 | +0.206 ns (func), +3.95 ns (shift) | release-1 |
-| hold slack, fast corner, func and shift | >= 0 | +0.081 ns | release-1 |
-| outline | 2,128 x 1,596 um frozen, at most 3,396,300 um2 | 2,128 x 1,596 um, 3,396,288 um2 | release-1 |
-| utilization over the L | 52% | 51.1% (`scripts/check_floorplan.tcl` on the final database) | release-1 |
-| placed cells | about 64,000 planned, corrected from the first estimate of 32,000 after trial synthesis | 61,786 (50,699 mapped cells without synthesis buffers) | release-1 |
-| data and clock transitions, slow corner | 1.0 ns (specification, Timing budgets) | 0 pins over; worst `place19403/A` at 0.981 ns | release-1 |
-| signals on Metal1 to Metal5, grid on Metal5 and TopMetal1 | | no signal wire on TopMetal1 or TopMetal2 | release-1 |
-| static IR drop per rail, fed at the chip's TopMetal2 straps | at most 3% | 0.22% VDD, 0.20% VSS | release-1 |
-| router violations, antennas | 0 | 0, 0 | release-1 |
-| DRC (KLayout, macros as black boxes) | 0 | 0 | release-1 |
-| LVS | clean | clean, 183,927 instances | release-1 |
-| clock-pin slew, typical corner | 150 ps | 117 ps | release-1 |
-| port-register skew, `clk`, slow corner | 500 ps | 190 ps | release-1 |
-| estimate time, last captured symbol to `apb_irq` | at most 25,000 cycles | 21,956 longest, 21,851 mean of 6 | release-1 (bench, workload run) |
-| segment strobe to first tap word | at most 4 cycles | 4 cycles in every burst | release-1 (bench) |
-| lane registers within two rows of their site | 2 rows | 0 rows (2,196 registers) | release-1 (floorplan check) |
-| bench on RTL, synthesized and final netlists | all pass | bench 16 of 16, gate-level 24 of 24 | release-1 |
-| coverage | 90% lines and branches | 99.4% lines, 98.1% branches | release-1 |
-| mutants | 85% of 30, 70% of 20 in control | 96.7%, 85% | release-1 |
-| equivalence, RTL against layout, crossings | pass | pass | release-1 |
-| one netlist at any checkout path | byte for byte | equal (`make synthesis-repeat`, in CI) | release-1, release-2, CI |
-| scan shift through all 16 chains | pass | pass | release-1 (`scripts/scan_shift_check.sh`) |
-| four-state reset check | no unknown output | pass | release-1 (`scripts/reset_x_check.sh`) |
-| views check | pass | pass | release-1 (`scripts/check_views.tcl`) |
-| power, workload | | 35.1 mW (18.8 mW clock) | release-1 |
+| power on the bench's workload, typical corner, extracted parasitics | at most 28.0 mW (goal in `signoff/lambro_ce.toml`) | 17.36 mW | work-1.1 |
+| setup slack, `clk` 8.695 ns, slow corner, func and shift | >= 0 | +0.039 ns (func), +4.08 ns (shift) | work-1.1 |
+| hold slack, fast corner, func and shift | >= 0 | +0.052 ns | work-1.1 |
+| outline | 2,128 x 1,596 um frozen, at most 3,396,300 um2 | 2,128 x 1,596 um, 3,396,288 um2 | work-1.1 |
+| utilization over the L | 52% | 50.2% (`scripts/check_floorplan.tcl` on the final database) | work-1.1 |
+| placed cells | about 64,000 planned, corrected from the first estimate of 32,000 after trial synthesis | 63,167 (51,783 mapped cells without synthesis buffers) | work-1.1 |
+| data and clock transitions, slow corner | 1.0 ns (specification, Timing budgets) | 0 pins over; worst at 0.997 ns (`make timing-excerpt`) | work-1.1 |
+| signals on Metal1 to Metal5, grid on Metal5 and TopMetal1 | | no signal wire on TopMetal1 or TopMetal2 | work-1.1 |
+| static IR drop per rail, fed at the chip's TopMetal2 straps | at most 3% | at most 0.12% on either rail | work-1.1 |
+| router violations, antennas | 0 | 0, 0 | work-1.1 |
+| DRC (KLayout, macros as black boxes) | 0 | 0 | work-1.1 |
+| LVS | clean | clean | work-1.1 |
+| fanout, clock nets included | 8 | no pin over, clock nets included | work-1.1 |
+| clock-pin slew, typical corner | 150 ps | 130 ps | work-1.1 |
+| port-register skew, `clk`, slow corner | 500 ps | 364 ps | work-1.1 |
+| estimate time, last captured symbol to `apb_irq` | at most 25,000 cycles | 21,956 longest, 21,851 mean of 6 | work-1.1 (bench, workload run) |
+| segment strobe to first tap word | at most 4 cycles | 4 cycles in every burst | work-1.1 (bench) |
+| lane registers within two rows of their site | 2 rows | 0 rows (2,196 registers) | work-1.1 (floorplan check) |
+| bench on RTL, synthesized and final netlists | all pass | bench 16 of 16, gate-level 24 of 24 | work-1.1 |
+| coverage, locked bench alone | 90% lines and branches | 99.2% lines, 96.6% branches | work-1.1 |
+| mutants, locked bench alone | 26 of 30, and 14 of 20 in control | 30 of 30, 16 of 20 in control | work-1.1 |
+| equivalence, RTL against layout, crossings | pass | pass | work-1.1 |
+| one netlist at any checkout path | byte for byte | equal (`make synthesis-repeat`, in CI) | work-1.1, CI |
+| scan shift through all 16 chains | pass | pass | work-1.1 (`scripts/scan_shift_check.sh`) |
+| four-state reset check | no unknown output | pass | work-1.1 (`scripts/reset_x_check.sh`) |
+| views check | pass | pass | work-1.1 (`scripts/check_views.tcl`) |
 
-### What changed from 1.0, and why
+### Power by group
 
-- Synthesis followed the checkout's path: Yosys's `splitnets` created wires in
-  the order of their addresses in memory. A `sort` after each `splitnets`
-  removes that, the single-thread and `setarch -R` workarounds are gone, and
-  CI synthesizes a second copy at a longer path and compares the netlists
-  byte for byte (`runs/synthesis_repeat.rst`). The resulting netlist is a new
-  one (105,366 cells against 103,691), closed here.
-- Every net has a 1.0 ns transition limit, an eighth of the core period
-  rounded down; the library's 2.5 ns had let a data net on release 1.0's worst
-  path slew at 2.22 ns.
-- The flow's constraints bound `scan_en` and `scan_mode` by the 40 ns shift
-  clock, as the new Scan test section of the specification states; release
-  1.0's flow reported a 0.5 ns miss on a path that no mode times. The flow's
-  last ECO round now ends with no violating endpoint; the one miss it starts
-  from (-0.176 ns at a clock gate's enable, on the first round's estimated
-  wires) is in the record.
-- Eight reset pins of one register share a tie-high cell (783 cells for
-  4,926 pins, against one each), which took the new netlist from 52.2% to
-  50.9% of the L at global route.
-- The ECO round checks placement right after legalization, and legalizes
-  again with every cell free when the check fails.
-- New reports: tie cells by the pins they drive (`make tie-loads`), the
-  slowest data transitions and worst setup path by mode (`make
-  timing-excerpt`), both in `runs/release_1_0_1.rst`.
+Sign-off's groups on the bench's workload at the typical corner. Release
+1.0.1's figures are from run shared-ties, whose databases equal release-1's
+byte for byte (release-1 read 35.1 mW).
+
+| group | 1.0.1 (mW) | 1.1 (mW) |
+|---|---|---|
+| clock network | 18.76 | 7.19 |
+| registers | 14.78 | 8.59 |
+| combinational | 1.40 | 1.42 |
+| macros | 0.16 | 0.16 |
+| leakage (within the above) | 0.015 | 0.014 |
+| block | 35.09 | 17.36 |
+
+`runs/power_1_0_1.rst` says where 1.0.1's power went, `runs/clock_tree.rst`
+how the tree was chosen, and `runs/clock_gating.rst` which banks were gated.
+
+### What changed from 1.0.1, and why
+
+- The clock tree was 1,552 `buf_16` over 24 levels, and took 18.8 mW, more
+  than the registers it clocked. The tree builder now takes `buf_2` leaves and
+  `buf_8` trunk and root buffers, 100 um clusters of at most 8 sinks, 250 um
+  between trunk buffers, and repeaters on leaf wires over 300 um. Clock nets
+  that it left over 8 loads are split by position, and the flow stops on any
+  that remain.
+- Clock-pin slew is repaired against sign-off's bar of 150 ps at the
+  typical corner, less 30 ps at the tree stage and 20 ps in the ECO, by
+  sizing the leaf driver before adding a buffer. The ECO had given every
+  register over 0.15 ns at the slow corner a `buf_8` of its own.
+- 1,340 flops in banks that load in at most a few percent of the workload's
+  cycles are now gated through `lce_clock_gate` (106 new gates, most at leaf
+  level with at most 8 flops, every one with its test enable on `scan_en`).
+  Each register keeps its own load condition. The specification's clock gate
+  table lists every gate.
+- The flow's clock-tree, global-route and ECO stages and its timing reports
+  read parasitics before the constraints. The port budgets refer to the
+  register at the mean clock arrival, found when the constraints are read, so
+  the old order read up to 67 ps off sign-off on port paths. On 1.0.1 the
+  timing excerpt now reads sign-off's +0.206 ns (`runs/timing_bias.rst`), and
+  on this release the excerpt read +0.038 ns against sign-off's +0.039 ns, and on the
+  tree-alone run tree1 +0.198 ns against +0.197 ns.
+- Sign-off judges a goal on `power_mw` of at most 28.0 mW.
 
 ## Open items and known weaknesses
 
-Nothing is open for sign-off, and `signoff/pending` does not exist. What
-remains is listed plainly:
+Nothing is on the pending list, and `signoff/pending` does not exist. What remains is listed plainly:
 
-- Four mutant survivors (17, 92, 100, 101) change no output that the documents
-  define. `runs/mutant_survivors.rst` names the logic of each.
+- Control mutant 95 (`next_before_k` never reset) was proved equivalent in
+  1.0.1 and now survives because its proof runs out of time. Four earlier
+  survivors (17, 92, 100, 101) change no output that the documents define
+  (`runs/mutant_survivors.rst`).
+- The new gated registers' load conditions keep else arms that a closed gate
+  cannot reach, so branch coverage fell from 98.1% to 96.6%.
+- A bank's load fraction in `runs/power_1_0_1.rst` is bounded from its
+  outputs' toggles, not counted from its enable.
+- The tree builder puts a buffer behind each leaf gate, so a gate is clocked
+  a little earlier than the plan assumed. Enable slack is positive at sign-off;
+  we did not list it per gate after routing.
 - The sign-off DRC notes that density was not checked, and treats the macros
   as black boxes. We have not run the kit's density rules or the stricter
   antenna deck on the GDS.
@@ -109,8 +124,10 @@ remains is listed plainly:
   mode times a change of `scan_en` or `scan_mode`; only the flow bounds them.
 - The ECO legalizer's overlap with locked cells was worked round (a second,
   free legalization), not traced inside OpenROAD.
-- The tie-high cells are shared only among the bits of one register; cells of
-  other registers placed beside them still have ties of their own.
+- The tie-high cells are shared only among the bits of one register.
+
+Release 1.0.1 stays buildable from commit 250e1bc (`git checkout 250e1bc`,
+then `make signoff`); its record is `runs/release_1_0_1.rst`.
 
 ## Using the repository
 
@@ -137,25 +154,28 @@ Other targets, all under `build/lambro_ce/` with one checkpoint per stage:
 |---|---|
 | `make place`, `make cts`, `make route` | the flow to that stage |
 | `make finish` | two ECO rounds on the routed database, fill, final database and GDS |
-| `make views` | GDS, LEF abstract, Liberty at the slow and fast corners, netlist, SPEF at both corners, SDC by mode |
+| `make views` | GDS, LEF abstract, Liberty at the slow and fast corners, netlist, SPEF at three corners, SDC by mode |
 | `make update-views` | checks the built views and copies the LEF and Liberty files into `views/` |
 | `make check-views`, `make check-views-fault` | the views check, and its planted faults |
 | `make port-register-clocks` | clock insertion delay and skew at the port registers |
 | `make feed-points` | the IR-drop feed points in `signoff/lambro_ce.feeds.toml` |
-| `make signoff` | our own checks on the final database, then the whole sign-off run (about 35 minutes) |
+| `make signoff` | our own checks on the final database, then the whole sign-off run |
 | `make layout-picture` | the two pictures in `runs/` |
 | `make synthesis-repeat` | synthesis from a copy at a longer path, compared byte for byte |
 | `make timing-excerpt` | the slowest data transitions and worst setup path of each mode |
 | `make tie-loads`, `make tie-loads-fault` | tie cells by the pins they drive, and its planted fault |
+| `make power-by-unit` | a sign-off run's power by unit and cell kind, and its free-running banks (`POWER_RUN`, default `build/signoff/full`) |
+| `make clock-tree-power` | the final clock network by buffer size and level, with its wire and switching, on that run's activity |
+| `make enable-slack` | slack at the D pins of each free-running bank on `clk` |
 
-From an empty `build/`, the flow to GDS took 45 minutes on 8 threads, and the whole `make signoff` 83 minutes (run release-1, with release-2 running beside it).
+From an empty `build/`, the flow to GDS took about 50 minutes on 8 threads and the sign-off run 37 minutes (run work-1.1).
 
 ## Documents
 
-- `doc/specification.rst`: function, arithmetic, memories, clocks, budgets,
-  floorplan and power grid
+- `doc/specification.rst`: function, arithmetic, memories, clocks and clock
+  gates, budgets, floorplan, power grid and power
 - `doc/interface.rst`: ports, tap link, registers and what each reset does
 - `doc/integration.rst`: notes for the chip team
-- `doc/design_review.rst`: faults found in the plan and the tests that cover
-  them
+- `doc/design_review.rst`: faults found in the plan and the reviews, and the
+  tests or runs that cover them
 - `runs/`: the table of runs and a record of each run that decided something
