@@ -170,6 +170,12 @@ through TopVia2. A chip grid with a wider pitch, narrower straps or missing
 vias raises the block's drop above the figure that was signed off. The chip's
 own grid has what is left of the 3%.
 
+On the bench's workload at the typical corner with extracted parasitics the
+block takes 17.4 mW (run work-1.1), of which 7.2 mW is its clock network and
+8.6 mW its registers. Most of the block's registers are behind clock gates
+that open only while their unit works, so the figure holds for that workload's
+mix of activity and idle cycles.
+
 Clocks
 ------
 
@@ -185,7 +191,9 @@ derates cancel. The skew is the spread of that delay over the registers of one
 interface. ``scripts/port_register_clocks.tcl`` (``make
 port-register-clocks``) measures both on the final database with the views'
 extracted parasitics at each corner. The figures below are from the final
-database of release 1.0.1's run release-1, a clean checkout of commit 250e1bc:
+database of release 1.1's run work-1.1, commit 1a8b1ed. The clock gates of
+release 1.1 deepened the tree, so insertion on ``clk`` is about 1.3 ns longer
+than in release 1.0.1 (2.47 to 2.72 ns at the slow corner):
 
 .. list-table::
    :header-rows: 1
@@ -202,130 +210,130 @@ database of release 1.0.1's run release-1, a clean checkout of commit 250e1bc:
      - ``sym_*``
      - slow
      - 16
-     - 2.603
-     - 2.618
-     - 2.625
-     - 0.022
+     - 3.585
+     - 3.599
+     - 3.667
+     - 0.081
    * - ``clk``
      - ``sym_*``
      - fast
      - 16
-     - 1.147
-     - 1.155
-     - 1.158
-     - 0.011
+     - 1.494
+     - 1.499
+     - 1.526
+     - 0.033
    * - ``clk``
      - ``tap_*``
      - slow
      - 156
-     - 2.641
-     - 2.662
-     - 2.698
-     - 0.057
+     - 3.599
+     - 3.865
+     - 4.059
+     - 0.460
    * - ``clk``
      - ``tap_*``
      - fast
      - 156
-     - 1.164
-     - 1.179
-     - 1.206
-     - 0.042
+     - 1.496
+     - 1.608
+     - 1.672
+     - 0.176
    * - ``clk``
      - ``bist_*``
      - slow
      - 208
-     - 2.473
-     - 2.609
-     - 2.641
-     - 0.168
+     - 3.558
+     - 3.919
+     - 4.135
+     - 0.577
    * - ``clk``
      - ``bist_*``
      - fast
      - 208
-     - 1.090
-     - 1.150
-     - 1.168
-     - 0.078
+     - 1.485
+     - 1.640
+     - 1.703
+     - 0.218
    * - ``clk``
      - ``scan_*`` (chains 0 to 14)
      - slow
      - 15
-     - 2.487
-     - 2.627
-     - 2.720
-     - 0.233
+     - 3.533
+     - 3.868
+     - 4.173
+     - 0.640
    * - ``clk``
      - ``scan_*`` (chains 0 to 14)
      - fast
      - 15
-     - 1.100
-     - 1.163
-     - 1.209
-     - 0.109
+     - 1.476
+     - 1.603
+     - 1.715
+     - 0.239
    * - ``clk``
      - all port registers
      - slow
-     - 394
-     - 2.473
-     - 2.631
-     - 2.720
-     - 0.247
+     - 392
+     - 3.533
+     - 3.882
+     - 4.173
+     - 0.640
    * - ``clk``
      - all port registers
      - fast
-     - 394
-     - 1.090
-     - 1.162
-     - 1.209
-     - 0.119
+     - 392
+     - 1.476
+     - 1.620
+     - 1.715
+     - 0.239
    * - ``apb_clk``
      - ``apb_*``
      - slow
      - 96
-     - 0.450
-     - 0.461
      - 0.474
-     - 0.024
+     - 0.485
+     - 0.496
+     - 0.021
    * - ``apb_clk``
      - ``apb_*``
      - fast
      - 96
-     - 0.187
-     - 0.200
-     - 0.213
-     - 0.025
+     - 0.196
+     - 0.199
+     - 0.204
+     - 0.008
    * - ``apb_clk``
      - ``scan_*`` (chain 15)
      - slow
      - 1
-     - 0.456
-     - 0.456
-     - 0.456
+     - 0.493
+     - 0.493
+     - 0.493
      - 0.000
    * - ``apb_clk``
      - ``scan_*`` (chain 15)
      - fast
      - 1
-     - 0.195
-     - 0.195
-     - 0.195
+     - 0.202
+     - 0.202
+     - 0.202
      - 0.000
    * - ``apb_clk``
      - all port registers
      - slow
      - 96
-     - 0.450
-     - 0.461
      - 0.474
-     - 0.024
+     - 0.485
+     - 0.496
+     - 0.021
    * - ``apb_clk``
      - all port registers
      - fast
      - 96
-     - 0.187
-     - 0.200
-     - 0.213
-     - 0.025
+     - 0.196
+     - 0.199
+     - 0.204
+     - 0.008
 
 The Liberty models carry the whole tree's insertion delay on ``clk`` and
 ``apb_clk`` as their clock tree path arcs, and fold it into every setup, hold

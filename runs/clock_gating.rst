@@ -138,7 +138,8 @@ other gate in the RTL is an sg13g2_slgcp_1 in the netlist.
 Routed run
 ----------
 
-The flow then ran on to the final database at the same commit. The second ECO
+The flow, still with release 1.0.1's clock tree settings, then ran on to the
+final database at the same commit. The second ECO
 round started from setup +0.029 ns and hold +0.030 ns with one electrical
 violation, and ended at 63,533 cells and 52.3% utilization over
 the L (1.0.1: 61,786 cells). On that database the sign-off command gave:
@@ -168,7 +169,7 @@ the L (1.0.1: 61,786 cells). On that database the sign-off command gave:
 Not yet checked
 ---------------
 
-Only the equivalence and power checks ran on the routed database. Its timing,
-electrical, DRC, LVS, IR drop and the final netlist's gate simulation are not
-yet checked by the sign-off command, and the utilization of 52.3% is above
-release 1.0.1's.
+Only the equivalence and power checks ran on that routed database, which was
+built with release 1.0.1's clock tree. With the tree of release 1.1 the same
+RTL went through the whole flow and sign-off as run work-1.1
+(``release_1_1.rst``): 17.36 mW, setup and hold met, 50.2% of the L.

@@ -38,7 +38,7 @@ Runs
        Sign-off with ``--record``: ``SIGNOFF FAIL lambro_ce (not signed off): 29 passed; failed: rebuilt``, on 1.0.1's committed views, with the power goal met (goals 3 of 3). Its figures and views were
        committed as the release's record.
    * - ``release-1.1-a``
-     - the commit that records work-1.1, clean checkout at an 8-character path, ``--record``,
+     - the commit that records work-1.1, clean checkout at a 9-character path, ``--record``,
        then ``make update-views``
      - not yet run
    * - ``release-1.1-b``

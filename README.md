@@ -146,7 +146,8 @@ lock,design,bench,coverage,mutants`, the four-state reset check, the flow
 through global placement, the synthesis repeat check (a second copy of the
 checkout at a longer path must give the same netlist byte for byte),
 `signoff run --early` on the placed database, the floorplan check and the scan
-shift check, each check also on its planted fault. It took 10.6 minutes in a clean clone of commit 21e1b6e with an empty HOME.
+shift check, each check also on its planted fault. It took 11.6 minutes in a clean clone of commit fb4ecfb with an empty HOME,
+while the two release runs were building beside it.
 
 Other targets, all under `build/lambro_ce/` with one checkpoint per stage:
 
