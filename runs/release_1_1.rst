@@ -38,15 +38,25 @@ Runs
        Sign-off with ``--record``: ``SIGNOFF FAIL lambro_ce (not signed off): 29 passed; failed: rebuilt``, on 1.0.1's committed views, with the power goal met (goals 3 of 3). Its figures and views were
        committed as the release's record.
    * - ``release-1.1-a``
-     - the commit that records work-1.1, clean checkout at a 9-character path, ``--record``,
-       then ``make update-views``
-     - not yet run
+     - fb4ecfb, clean checkout at a 9-character path, ``--record``, then
+       ``make update-views``
+     - ``SIGNOFF PASS lambro_ce: 30 passed; not applicable: frozen, levels,
+       faults, record`` (lock 3 of 3, rebuilt 3 of 3, goals 3 of 3);
+       ``git status`` clean afterwards, so the record and views committed
+       from work-1.1 were reproduced
    * - ``release-1.1-b``
-     - the commit that records work-1.1, clean checkout at a 43-character path
-     - not yet run
+     - fb4ecfb, clean checkout at a 43-character path
+     - ``SIGNOFF PASS lambro_ce: 31 passed; not applicable: frozen, levels,
+       faults`` (lock, rebuilt, record 17 of 17, goals 3 of 3)
 
 Both release runs started from no build folder, beside the locked copy of the
-limits, and ran side by side.
+limits, and ran side by side in 92 minutes each. Our own checks (four-state
+reset, floorplan, scan shift, views, each also failing on its planted faults)
+passed in both. The synthesized netlist, the clock-tree, routed and final
+databases, the netlist, LEF and both Liberty views were equal byte for byte in
+both runs and in work-1.1, and the sign-off figures were equal (power
+17.357 mW, setup +0.039 ns, hold +0.052 ns, clock-pin slew 130 ps, port skew
+364 ps). ``signoff run --release`` was not run.
 
 Figures
 -------

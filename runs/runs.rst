@@ -196,3 +196,25 @@ without fill.
      - 63,167
      - 976,615
      - release_1_1.rst
+   * - release-1.1-a
+     - fb4ecfb, clean checkout at a 9-character path, --record
+     - whole sign-off run, SIGNOFF PASS
+     - +0.039
+     - 0
+     - +0.052
+     - 0
+     - 0
+     - 63,167
+     - 976,615
+     - release_1_1.rst
+   * - release-1.1-b
+     - fb4ecfb, clean checkout at a 43-character path
+     - whole sign-off run, SIGNOFF PASS
+     - +0.039
+     - 0
+     - +0.052
+     - 0
+     - 0
+     - 63,167
+     - 976,615
+     - release_1_1.rst

@@ -13,47 +13,58 @@ our own Yosys and OpenROAD Tcl flow driven by make.
 
 ## Status
 
-Release 1.1. The power goal of 28.0 mW is met at 17.4 mW, and the working run
-*work-1.1* passed every check but `rebuilt`, which compares the committed views
-with the built ones and passes once they are committed, as they are here. Its
-figures are recorded in `runs/signoff.csv`. The two release runs from clean
-checkouts of this commit follow.
+Release 1.1. The block is **signed off** at its power goal: 17.4 mW on the
+bench's workload against at most 28.0 mW, with every check of release 1.0.1
+held. Two clean checkouts of commit fb4ecfb, at paths of different lengths,
+each beside the locked copy of the limits and from an empty `build/`, ran
+`make signoff` side by side:
 
 | run | checkout | result |
 |---|---|---|
-| work-1.1 | second working checkout (10 characters), commit 1a8b1ed, from an empty build folder, with `--record` | `SIGNOFF FAIL lambro_ce (not signed off): 29 passed; failed: rebuilt` (the views were then committed) |
+| release-1.1-a | 9-character path, commit fb4ecfb, with `--record`, then `make update-views` | `SIGNOFF PASS lambro_ce: 30 passed; not applicable: frozen, levels, faults, record`, lock and rebuilt passed, goals 3 of 3; the record and the views came out unchanged (`git status` clean) |
+| release-1.1-b | 43-character path, commit fb4ecfb, no `update-views` | `SIGNOFF PASS lambro_ce: 31 passed; not applicable: frozen, levels, faults`, lock, rebuilt and record (17 of 17) passed, goals 3 of 3 |
 
-Every figure below is from run *work-1.1*, commit 1a8b1ed (its flow inputs are unchanged since).
- `runs/release_1_1.rst` has the record.
+In each, our own checks passed on the same build first (four-state reset,
+floorplan, scan shift and views, each also failing on its planted faults).
+The synthesized netlist, every checkpoint we compared (clock tree, routed,
+final database) and the netlist, LEF and both Liberty views were equal byte
+for byte in both runs and in the working run work-1.1 (commit 1a8b1ed, whose
+flow inputs equal fb4ecfb's), from which the committed views and
+`runs/signoff.csv` were taken. `signoff run --release` was not run on this
+release.
+
+Every figure below is from run *release-1.1-a*, commit fb4ecfb; release-1.1-b
+and work-1.1 gave the same figures. `runs/release_1_1.rst` has the record.
+Release 1.0.1's figures are in `runs/release_1_0_1.rst`.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| power on the bench's workload, typical corner, extracted parasitics | at most 28.0 mW (goal in `signoff/lambro_ce.toml`) | 17.36 mW | work-1.1 |
-| setup slack, `clk` 8.695 ns, slow corner, func and shift | >= 0 | +0.039 ns (func), +4.08 ns (shift) | work-1.1 |
-| hold slack, fast corner, func and shift | >= 0 | +0.052 ns | work-1.1 |
-| outline | 2,128 x 1,596 um frozen, at most 3,396,300 um2 | 2,128 x 1,596 um, 3,396,288 um2 | work-1.1 |
-| utilization over the L | 52% | 50.2% (`scripts/check_floorplan.tcl` on the final database) | work-1.1 |
-| placed cells | about 64,000 planned, corrected from the first estimate of 32,000 after trial synthesis | 63,167 (51,783 mapped cells without synthesis buffers) | work-1.1 |
-| data and clock transitions, slow corner | 1.0 ns (specification, Timing budgets) | 0 pins over; worst at 0.997 ns (`make timing-excerpt`) | work-1.1 |
-| signals on Metal1 to Metal5, grid on Metal5 and TopMetal1 | | no signal wire on TopMetal1 or TopMetal2 | work-1.1 |
-| static IR drop per rail, fed at the chip's TopMetal2 straps | at most 3% | at most 0.12% on either rail | work-1.1 |
-| router violations, antennas | 0 | 0, 0 | work-1.1 |
-| DRC (KLayout, macros as black boxes) | 0 | 0 | work-1.1 |
-| LVS | clean | clean | work-1.1 |
-| fanout, clock nets included | 8 | no pin over, clock nets included | work-1.1 |
-| clock-pin slew, typical corner | 150 ps | 130 ps | work-1.1 |
-| port-register skew, `clk`, slow corner | 500 ps | 364 ps | work-1.1 |
-| estimate time, last captured symbol to `apb_irq` | at most 25,000 cycles | 21,956 longest, 21,851 mean of 6 | work-1.1 (bench, workload run) |
-| segment strobe to first tap word | at most 4 cycles | 4 cycles in every burst | work-1.1 (bench) |
-| lane registers within two rows of their site | 2 rows | 0 rows (2,196 registers) | work-1.1 (floorplan check) |
-| bench on RTL, synthesized and final netlists | all pass | bench 16 of 16, gate-level 24 of 24 | work-1.1 |
-| coverage, locked bench alone | 90% lines and branches | 99.2% lines, 96.6% branches | work-1.1 |
-| mutants, locked bench alone | 26 of 30, and 14 of 20 in control | 30 of 30, 16 of 20 in control | work-1.1 |
-| equivalence, RTL against layout, crossings | pass | pass | work-1.1 |
-| one netlist at any checkout path | byte for byte | equal (`make synthesis-repeat`, in CI) | work-1.1, CI |
-| scan shift through all 16 chains | pass | pass | work-1.1 (`scripts/scan_shift_check.sh`) |
-| four-state reset check | no unknown output | pass | work-1.1 (`scripts/reset_x_check.sh`) |
-| views check | pass | pass | work-1.1 (`scripts/check_views.tcl`) |
+| power on the bench's workload, typical corner, extracted parasitics | at most 28.0 mW (goal in `signoff/lambro_ce.toml`) | 17.36 mW | release-1.1-a |
+| setup slack, `clk` 8.695 ns, slow corner, func and shift | >= 0 | +0.039 ns (func), +4.08 ns (shift) | release-1.1-a |
+| hold slack, fast corner, func and shift | >= 0 | +0.052 ns | release-1.1-a |
+| outline | 2,128 x 1,596 um frozen, at most 3,396,300 um2 | 2,128 x 1,596 um, 3,396,288 um2 | release-1.1-a |
+| utilization over the L | 52% | 50.2% (`scripts/check_floorplan.tcl` on the final database) | release-1.1-a |
+| placed cells | about 64,000 planned, corrected from the first estimate of 32,000 after trial synthesis | 63,167 (51,783 mapped cells without synthesis buffers) | release-1.1-a |
+| data and clock transitions, slow corner | 1.0 ns (specification, Timing budgets) | 0 pins over; worst at 0.997 ns (`make timing-excerpt`, on work-1.1's database, equal byte for byte) | release-1.1-a |
+| signals on Metal1 to Metal5, grid on Metal5 and TopMetal1 | | no signal wire on TopMetal1 or TopMetal2 | release-1.1-a |
+| static IR drop per rail, fed at the chip's TopMetal2 straps | at most 3% | at most 0.12% on either rail | release-1.1-a |
+| router violations, antennas | 0 | 0, 0 | release-1.1-a |
+| DRC (KLayout, macros as black boxes) | 0 | 0 | release-1.1-a |
+| LVS | clean | clean | release-1.1-a |
+| fanout, clock nets included | 8 | no pin over, clock nets included | release-1.1-a |
+| clock-pin slew, typical corner | 150 ps | 130 ps | release-1.1-a |
+| port-register skew, `clk`, slow corner | 500 ps | 364 ps | release-1.1-a |
+| estimate time, last captured symbol to `apb_irq` | at most 25,000 cycles | 21,956 longest, 21,851 mean of 6 | release-1.1-a (bench, workload run) |
+| segment strobe to first tap word | at most 4 cycles | 4 cycles in every burst | release-1.1-a (bench) |
+| lane registers within two rows of their site | 2 rows | 0 rows (2,196 registers) | release-1.1-a (floorplan check) |
+| bench on RTL, synthesized and final netlists | all pass | bench 16 of 16, gate-level 24 of 24 | release-1.1-a |
+| coverage, locked bench alone | 90% lines and branches | 99.2% lines, 96.6% branches | release-1.1-a |
+| mutants, locked bench alone | 26 of 30, and 14 of 20 in control | 30 of 30, 16 of 20 in control | release-1.1-a |
+| equivalence, RTL against layout, crossings | pass | pass | release-1.1-a |
+| one netlist at any checkout path | byte for byte | equal (`make synthesis-repeat`, in CI) | release-1.1-a, CI |
+| scan shift through all 16 chains | pass | pass | release-1.1-a (`scripts/scan_shift_check.sh`) |
+| four-state reset check | no unknown output | pass | release-1.1-a (`scripts/reset_x_check.sh`) |
+| views check | pass | pass | release-1.1-a (`scripts/check_views.tcl`) |
 
 ### Power by group
 
@@ -61,7 +72,7 @@ Sign-off's groups on the bench's workload at the typical corner. Release
 1.0.1's figures are from run shared-ties, whose databases equal release-1's
 byte for byte (release-1 read 35.1 mW).
 
-| group | 1.0.1 (mW) | 1.1 (mW) |
+| group | 1.0.1 (mW) | 1.1, release-1.1-a (mW) |
 |---|---|---|
 | clock network | 18.76 | 7.19 |
 | registers | 14.78 | 8.59 |
@@ -169,7 +180,7 @@ Other targets, all under `build/lambro_ce/` with one checkpoint per stage:
 | `make clock-tree-power` | the final clock network by buffer size and level, with its wire and switching, on that run's activity |
 | `make enable-slack` | slack at the D pins of each free-running bank on `clk` |
 
-From an empty `build/`, the flow to GDS took about 50 minutes on 8 threads and the sign-off run 37 minutes (run work-1.1).
+From an empty `build/`, the whole `make signoff` took 92 minutes on 8 threads with the two release runs side by side; alone, the flow to GDS took about 50 minutes and the sign-off run 37 (run work-1.1).
 
 ## Documents
 
