@@ -6,7 +6,7 @@ SIGNOFF_CONFIG := signoff/lambro_ce.toml
 SIGNOFF := signoff run $(SIGNOFF_CONFIG) -j 8
 
 .PHONY: ci model-test bench function early reset-check check-scan check-scan-fault synthesis-repeat tie-loads tie-loads-fault timing-excerpt
-.PHONY: power-by-unit clock-tree-power enable-slack
+.PHONY: power-by-unit clock-tree-power enable-slack kit-decks
 
 # VERIFICATION
 model-test:
@@ -37,7 +37,8 @@ timing-excerpt: $(BUILD)/final.odb $(VIEWS)/lambro_ce_slow.spef $(VIEWS)/lambro_
 
 # POWER BREAKDOWN
 # Sign-off's per-instance power by unit and cell kind, the clock network of the final database by
-# size and level on the same run's activity, and the slack at the D pins of free-running banks.
+# size and level on the same run's activity, the slack at the D pins of free-running banks, and the
+# slack at each clock gate's enable.
 POWER_RUN ?= build/signoff/full
 
 power-by-unit:
@@ -49,7 +50,13 @@ clock-tree-power: $(BUILD)/final.odb $(VIEWS)/lambro_ce_slow.spef
 	  $(OPENROAD) scripts/clock_tree_power.tcl > $(BUILD)/logs/clock_tree_power.log
 
 enable-slack: $(BUILD)/final.odb $(VIEWS)/lambro_ce_slow.spef
-	SLACK_REPORT=$(BUILD)/reports/enable_slack.tsv $(OPENROAD) scripts/enable_slack.tcl > $(BUILD)/logs/enable_slack.log
+	SLACK_REPORT=$(BUILD)/reports/enable_slack.tsv GATE_REPORT=$(BUILD)/reports/gate_enable_slack.tsv \
+	  $(OPENROAD) scripts/enable_slack.tcl > $(BUILD)/logs/enable_slack.log
+
+# KIT DECKS
+# The kit's density rules and a stricter copy of its antenna deck on the final GDS, counted by rule.
+kit-decks: $(BUILD)/final.gds
+	scripts/kit_decks.sh $(BUILD)/final.gds $(BUILD)/kit_decks
 
 # TIE CELLS BY THE PINS THEY DRIVE
 tie-loads: $(BUILD)/$(CHECK_STAGE).odb

@@ -69,3 +69,30 @@ foreach row [lsort -integer -decreasing -index 1 [lsort -index 0 $rows]] {
   puts $channel [join $row "\t"]
 }
 close $channel
+
+# CLOCK GATES
+# Setup slack at each clock gate's enable pin, and the clock that reaches the gate, worst first.
+set rows {}
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  if {[$master findMTerm GCLK] eq "NULL" || [$master findMTerm GATE] eq "NULL"} {
+    continue
+  }
+  set slack [get_property [get_pins [$inst getName]/GATE] slack_max]
+  if {$slack eq "" || $slack eq "INF"} {
+    set slack untimed
+  } else {
+    set slack [format %.3f $slack]
+  }
+  set root [clock_root [[$inst findITerm CLK] getNet]]
+  lappend rows [list [$inst getName] [$master getName] $root $slack]
+}
+set timed [lsearch -all -inline -not -index 3 $rows untimed]
+set untimed [lsearch -all -inline -index 3 $rows untimed]
+set channel [open $::env(GATE_REPORT) w]
+puts $channel "gate\tcell\tclock\tenable_slack_slow_ns"
+foreach row [concat [lsort -real -index 3 $timed] [lsort -index 0 $untimed]] {
+  puts $channel [join $row "\t"]
+}
+close $channel
+puts "clock gates: [llength $rows], timed [llength $timed], untimed [llength $untimed]"

@@ -178,7 +178,8 @@ Other targets, all under `build/lambro_ce/` with one checkpoint per stage:
 | `make tie-loads`, `make tie-loads-fault` | tie cells by the pins they drive, and its planted fault |
 | `make power-by-unit` | a sign-off run's power by unit and cell kind, and its free-running banks (`POWER_RUN`, default `build/signoff/full`) |
 | `make clock-tree-power` | the final clock network by buffer size and level, with its wire and switching, on that run's activity |
-| `make enable-slack` | slack at the D pins of each free-running bank on `clk` |
+| `make enable-slack` | slack at the D pins of each free-running bank on `clk`, and at each clock gate's enable |
+| `make kit-decks` | the kit's density rules and a stricter copy of its antenna deck on the final GDS, counted by rule (`scripts/kit_decks.sh`) |
 
 From an empty `build/`, the whole `make signoff` took 92 minutes on 8 threads with the two release runs side by side; alone, the flow to GDS took about 50 minutes and the sign-off run 37 (run work-1.1).
 
