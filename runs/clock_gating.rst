@@ -173,3 +173,59 @@ Only the equivalence and power checks ran on that routed database, which was
 built with release 1.0.1's clock tree. With the tree of release 1.1 the same
 RTL went through the whole flow and sign-off as run work-1.1
 (``release_1_1.rst``): 17.36 mW, setup and hold met, 50.2% of the L.
+
+Enable slack at each gate after routing
+---------------------------------------
+
+``make enable-slack`` on the final database of run ``release-1.1-c``
+(commit 5f4acf9, whose flow inputs equal fb4ecfb's), with the slow corner's
+hand-off SPEF, wrote the setup slack at the enable pin of every clock gate.
+All 116 gates are timed, all on ``clk``, and every slack is positive:
+
+.. list-table::
+   :header-rows: 1
+
+   * - enable slack, slow corner
+     - gates
+   * - under 0.5 ns
+     - 1
+   * - 0.5 to 1 ns
+     - 4
+   * - 1 to 2 ns
+     - 6
+   * - 2 ns and more
+     - 105
+
+The eleven gates under 2 ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - gate
+     - slack (ns)
+   * - ``u_interp.g_bank[0].u_gate``
+     - +0.349
+   * - ``u_interp.g_bank[1].u_gate``
+     - +0.547
+   * - ``u_solver.g_din[7].u_din_gate``
+     - +0.764
+   * - ``u_solver.g_din[2].u_din_gate``
+     - +0.908
+   * - ``u_solver.g_din[5].u_din_gate``
+     - +0.933
+   * - ``u_solver.g_din[1].u_din_gate``
+     - +1.137
+   * - ``u_solver.g_din[0].u_din_gate``
+     - +1.228
+   * - ``u_solver.g_din[3].u_din_gate``
+     - +1.234
+   * - ``u_solver.g_din[4].u_din_gate``
+     - +1.454
+   * - ``u_solver.g_din[6].u_din_gate``
+     - +1.456
+   * - ``u_bist.u_din_port.g_group[2].u_gate``
+     - +1.874
+
+The two interpolator bank gates were in release 1.0.1 already. Of the new
+gates the solver's input gates are the closest, +0.764 ns at the worst, against
++1.03 ns at the clock tree stage.

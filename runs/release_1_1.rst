@@ -48,6 +48,12 @@ Runs
      - fb4ecfb, clean checkout at a 43-character path
      - ``SIGNOFF PASS lambro_ce: 31 passed; not applicable: frozen, levels,
        faults`` (lock, rebuilt, record 17 of 17, goals 3 of 3)
+   * - ``release-1.1-c``
+     - 5f4acf9 (flow inputs equal fb4ecfb's), clean checkout at a
+       32-character path, on a replaced machine, no ``--record``
+     - ``SIGNOFF PASS lambro_ce: 31 passed; not applicable: frozen, levels,
+       faults`` (lock 3 of 3, rebuilt 3 of 3, record 17 of 17, goals 3 of 3),
+       with the same figures; ``git status`` clean afterwards
 
 Both release runs started from no build folder, beside the locked copy of the
 limits, and ran side by side in 92 minutes each. Our own checks (four-state
@@ -146,9 +152,27 @@ repeaters replaced levels of ``buf_16`` with levels of smaller buffers, and the
 gates then added their own. We did not try, in a whole run, the tree
 builder's options that drop or loosen the balancing against the gates.
 
-Not checked
------------
+Rebuilt on a replaced machine
+-----------------------------
 
-* The kit's density rules and the stricter antenna deck were not run.
-* Enable slack per gate after routing was not listed. Setup is met at every
-  endpoint, gate enables included.
+The machine of runs a and b was replaced. On its successor, run
+``release-1.1-c`` built commit 5f4acf9 from a clean checkout at a
+32-character path, beside the locked copy and from no build folder, with
+``make signoff``: our own checks passed first (four-state reset, floorplan,
+scan shift, views, each also failing on its planted faults), and sign-off
+gave ``SIGNOFF PASS`` with rebuilt and record passing, so the committed views
+and ``signoff.csv`` were reproduced there, and the figures equal those above
+(power 17.357 mW, setup +0.039 ns, hold +0.052 ns). It took 176 minutes,
+beside a CI run and the two decks of ``kit_decks.rst``.
+
+Checked after the release runs
+------------------------------
+
+* The kit's density rules and a stricter antenna deck, on the GDS of
+  release-1.1-c (``kit_decks.rst``). Density: 82 markers, every one a
+  minimum, since the block has no fill. Antenna: four gates inside three
+  SRAM macros at cumulative ratios of 201.7 to 208.7 against 200.
+* Enable slack at each of the 116 clock gates after routing, on the final
+  database of release-1.1-c (``clock_gating.rst``): all timed and positive,
+  worst +0.349 ns (``u_interp.g_bank[0].u_gate``, a gate of 1.0.1) and
+  +0.764 ns among the new gates.

@@ -218,3 +218,14 @@ without fill.
      - 63,167
      - 976,615
      - release_1_1.rst
+   * - release-1.1-c
+     - 5f4acf9, clean checkout at a 32-character path, replaced machine
+     - whole sign-off run, SIGNOFF PASS
+     - +0.039
+     - 0
+     - +0.052
+     - 0
+     - 0
+     - 63,167
+     - 976,615
+     - release_1_1.rst

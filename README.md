@@ -17,12 +17,14 @@ Release 1.1. The block is **signed off** at its power goal: 17.4 mW on the
 bench's workload against at most 28.0 mW, with every check of release 1.0.1
 held. Two clean checkouts of commit fb4ecfb, at paths of different lengths,
 each beside the locked copy of the limits and from an empty `build/`, ran
-`make signoff` side by side:
+`make signoff` side by side (runs a and b); once that machine had been
+replaced, a third clean checkout did the same on its successor (run c):
 
 | run | checkout | result |
 |---|---|---|
 | release-1.1-a | 9-character path, commit fb4ecfb, with `--record`, then `make update-views` | `SIGNOFF PASS lambro_ce: 30 passed; not applicable: frozen, levels, faults, record`, lock and rebuilt passed, goals 3 of 3; the record and the views came out unchanged (`git status` clean) |
 | release-1.1-b | 43-character path, commit fb4ecfb, no `update-views` | `SIGNOFF PASS lambro_ce: 31 passed; not applicable: frozen, levels, faults`, lock, rebuilt and record (17 of 17) passed, goals 3 of 3 |
+| release-1.1-c | 32-character path, commit 5f4acf9 (flow inputs equal fb4ecfb's), on a replaced machine, no `update-views` | `SIGNOFF PASS lambro_ce: 31 passed; not applicable: frozen, levels, faults`, lock, rebuilt and record (17 of 17) passed, goals 3 of 3, the same figures, `git status` clean |
 
 In each, our own checks passed on the same build first (four-state reset,
 floorplan, scan shift and views, each also failing on its planted faults).
@@ -30,11 +32,16 @@ The synthesized netlist, every checkpoint we compared (clock tree, routed,
 final database) and the netlist, LEF and both Liberty views were equal byte
 for byte in both runs and in the working run work-1.1 (commit 1a8b1ed, whose
 flow inputs equal fb4ecfb's), from which the committed views and
-`runs/signoff.csv` were taken. `signoff run --release` was not run on this
+`runs/signoff.csv` were taken. In run c, sign-off's rebuilt check found the
+LEF and both Liberty views equal to the committed ones, and its record check
+the figures equal to `runs/signoff.csv`. `signoff run --release` was not run on this
 release.
 
-Every figure below is from run *release-1.1-a*, commit fb4ecfb; release-1.1-b
-and work-1.1 gave the same figures. `runs/release_1_1.rst` has the record.
+Every figure below is from run *release-1.1-a*, commit fb4ecfb; release-1.1-b,
+release-1.1-c and work-1.1 gave the same figures. Release-1.1-c rebuilt the
+release on the machine that replaced the one of runs a and b, and its GDS and
+final database gave the density, antenna and gate-enable figures under the
+open items. `runs/release_1_1.rst` has the record.
 Release 1.0.1's figures are in `runs/release_1_0_1.rst`.
 
 | target | limit | measured | run |
@@ -123,11 +130,23 @@ Nothing is on the pending list, and `signoff/pending` does not exist. What remai
 - A bank's load fraction in `runs/power_1_0_1.rst` is bounded from its
   outputs' toggles, not counted from its enable.
 - The tree builder puts a buffer behind each leaf gate, so a gate is clocked
-  a little earlier than the plan assumed. Enable slack is positive at sign-off;
-  we did not list it per gate after routing.
-- The sign-off DRC notes that density was not checked, and treats the macros
-  as black boxes. We have not run the kit's density rules or the stricter
-  antenna deck on the GDS.
+  a little earlier than the plan assumed. After routing (release-1.1-c,
+  `make enable-slack`) every one of the 116 gates' enables is timed and
+  positive: worst +0.349 ns at `u_interp.g_bank[0].u_gate` (a gate of 1.0.1),
+  +0.764 ns among the new gates, 105 gates at 2 ns or more
+  (`runs/clock_gating.rst`).
+- The block has no metal or Activ fill. The kit's density rules, which
+  sign-off's DRC does not run, give 82 markers on release-1.1-c's GDS
+  (`make kit-decks`), every one a minimum: global Metal1 20.7%, Metal2 to
+  Metal5 7.4 to 12.6%, Activ 26.7% against 35%, and most 800 um windows under
+  25%. Fill by the block or the chip must bring each layer up; its coupling
+  is not in the block's SPEF (`runs/kit_decks.rst`).
+- A stricter copy of the kit's antenna deck, which counts a diffusion only on
+  the layers that already join it, finds four gates inside three SRAM macros
+  (`u_corr_buf0`, `u_history`, `u_matrix_store`) at cumulative ratios of 201.7
+  to 208.7 against 200. Sign-off's antenna check passes; we have not traced
+  the four nets or repaired them. Sign-off's DRC treats the macros as black
+  boxes.
 - The bench's reference-sequence constants were not compared with the ATSC
   text, which is not on this machine.
 - The timing models cover the functional mode only; for scan timing the chip
@@ -157,8 +176,10 @@ lock,design,bench,coverage,mutants`, the four-state reset check, the flow
 through global placement, the synthesis repeat check (a second copy of the
 checkout at a longer path must give the same netlist byte for byte),
 `signoff run --early` on the placed database, the floorplan check and the scan
-shift check, each check also on its planted fault. It took 11.6 minutes in a clean clone of commit fb4ecfb with an empty HOME,
-while the two release runs were building beside it.
+shift check, each check also on its planted fault. It took 19.2 minutes in a
+clean clone of commit 5f4acf9 with an empty HOME, on the replaced machine,
+while run release-1.1-c was building beside it (11.6 minutes at fb4ecfb on the
+earlier machine).
 
 Other targets, all under `build/lambro_ce/` with one checkpoint per stage:
 
