@@ -62,7 +62,7 @@ passed in both. The synthesized netlist, the clock-tree, routed and final
 databases, the netlist, LEF and both Liberty views were equal byte for byte in
 both runs and in work-1.1, and the sign-off figures were equal (power
 17.357 mW, setup +0.039 ns, hold +0.052 ns, clock-pin slew 130 ps, port skew
-364 ps). ``signoff run --release`` was not run.
+364 ps). Runs a and b did not run ``signoff run --release``; see run c below.
 
 Figures
 -------
@@ -164,6 +164,12 @@ gave ``SIGNOFF PASS`` with rebuilt and record passing, so the committed views
 and ``signoff.csv`` were reproduced there, and the figures equal those above
 (power 17.357 mW, setup +0.039 ns, hold +0.052 ns). It took 176 minutes,
 beside a CI run and the two decks of ``kit_decks.rst``.
+
+``signoff run --release``, on release-1.1-c's build with an output folder of
+its own, then gave ``SIGNOFF PASS lambro_ce: 31 passed; not applicable:
+frozen, levels, faults`` in 29 minutes, with the same figures. It notes that
+the kit's extra DRC rules were not run, since the release has over 10,000
+cells.
 
 Checked after the release runs
 ------------------------------

@@ -34,8 +34,11 @@ for byte in both runs and in the working run work-1.1 (commit 1a8b1ed, whose
 flow inputs equal fb4ecfb's), from which the committed views and
 `runs/signoff.csv` were taken. In run c, sign-off's rebuilt check found the
 LEF and both Liberty views equal to the committed ones, and its record check
-the figures equal to `runs/signoff.csv`. `signoff run --release` was not run on this
-release.
+the figures equal to `runs/signoff.csv`. `signoff run --release` on run c's build,
+with its own output folder, gave `SIGNOFF PASS lambro_ce: 31 passed; not
+applicable: frozen, levels, faults` in 29 minutes; it notes that the kit's
+extra DRC rules were not run, as for any release of over 10,000 cells. Runs a
+and b did not run it.
 
 Every figure below is from run *release-1.1-a*, commit fb4ecfb; release-1.1-b,
 release-1.1-c and work-1.1 gave the same figures. Release-1.1-c rebuilt the
@@ -178,8 +181,9 @@ checkout at a longer path must give the same netlist byte for byte),
 `signoff run --early` on the placed database, the floorplan check and the scan
 shift check, each check also on its planted fault. It took 19.2 minutes in a
 clean clone of commit 5f4acf9 with an empty HOME, on the replaced machine,
-while run release-1.1-c was building beside it (11.6 minutes at fb4ecfb on the
-earlier machine).
+while run release-1.1-c was building beside it, and 21.0 minutes at 773be97
+beside the release sign-off run (11.6 minutes at fb4ecfb on the earlier
+machine).
 
 Other targets, all under `build/lambro_ce/` with one checkpoint per stage:
 
