@@ -695,6 +695,26 @@ proc check_clock_reserve {limit} {
   if {[llength $faults]} {
     error "no net of clk below $limit loads within $::spare_reach um of [join $faults {, }]"
   }
+  # Every supply pin of the reserve buffers and the spare cells is on a net of its kind.
+  set unpowered {}
+  foreach inst [$block getInsts] {
+    if {![regexp {^(spare_\d+_|reserve_\d+_clock_buffer$)} [$inst getName]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set kind [$iterm getSigType]
+      if {$kind ni {POWER GROUND}} {
+        continue
+      }
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne $kind} {
+        lappend unpowered "[$inst getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+  if {[llength $unpowered]} {
+    error "[llength $unpowered] supply pins of spare cells or reserve buffers are on no net of their kind: [join [lrange $unpowered 0 9] {, }]"
+  }
   puts [format "clock reserve: %d nets of clk below %d loads, worst distance from a spare flop %.1f um" \
     [llength $nets] $limit $worst]
 }

@@ -23,10 +23,11 @@ foreach inst [$block getInsts] {
 }
 
 # TREE
-# The tree builder takes each clock gate as a sink of its own tree. Counting the gated branch below a
-# gate as that sink's insertion delay made it hold every other register back to the gated ones, with
-# some 155 delay buffers and about 1.2 ns more latency. Without it the gated registers come later by
-# their branch, and hold repair covers the difference.
+# The tree builder takes each clock gate as a sink of its own tree and counts the gated branch below
+# it as that sink's insertion delay, so it holds the ungated registers back to the gated ones. Built
+# without that (-no_insertion_delay), the tree had some 155 fewer delay buffers and setup gained, but
+# the gated port registers then came up to 0.9 ns after the ungated ones, against the port-register
+# skew bar of 0.5 ns, so the gates' insertion delay stays counted.
 repair_clock_inverters
 clock_tree_synthesis -sink_clustering_enable \
   -sink_clustering_size $cts_cluster_size \
@@ -34,7 +35,7 @@ clock_tree_synthesis -sink_clustering_enable \
   -distance_between_buffers $cts_buffer_distance \
   -buf_list $cts_buffers -root_buf $cts_root_buffer \
   -tree_buf $cts_tree_buffer -sink_clustering_buffer $cts_leaf_buffer \
-  -repair_clock_nets -apply_ndr none -no_insertion_delay
+  -repair_clock_nets -apply_ndr none
 
 # The tree leaves long wires between its last branch points and the leaf buffers, whose slew alone
 # can exceed the clock-pin bar. They get repeaters.
@@ -152,6 +153,7 @@ proc clock_nets_with_room {limit} {
 }
 
 set reserves 0
+set reserve_buffers {}
 foreach inst [$block getInsts] {
   if {![regexp {^spare_(\d+)_flop_0$} [$inst getName] -> cluster]} {
     continue
@@ -178,12 +180,17 @@ foreach inst [$block getInsts] {
   [$buffer findITerm X] connect $output
   $buffer setLocation [ord::microns_to_dbu [pitch_floor [expr {$fx + 16.0}] $core_x0 $site_width]] [ord::microns_to_dbu $fy]
   $buffer setPlacementStatus PLACED
-  set_dont_touch [get_cells [$buffer getName]]
+  lappend reserve_buffers [$buffer getName]
   puts [format "clock reserve: [$buffer getName] on [$net getName], %.1f um away" $distance]
   incr reserves
 }
 puts "clock reserve: $reserves reserve buffers"
+# global_connect leaves dont_touch cells out, so the supplies are connected before the buffers are
+# kept from repair.
 global_connect
+foreach name $reserve_buffers {
+  set_dont_touch [get_cells $name]
+}
 
 # CONSTRAINTS WITH THE TREE
 # The port budgets refer to the register at the mean clock arrival, which the constraints find when

@@ -109,7 +109,7 @@ strengthen_sram_inputs 0
 # CLOCK PIN SLEW
 repair_clock_pin_slew $clock_slew_limit $result {} 1
 
-repair_design
+repair_design -slew_margin $eco_slew_margin
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin
 strengthen_sram_inputs 1

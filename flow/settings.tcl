@@ -92,6 +92,9 @@ set cts_wire_max 300
 set clock_slew_bar 0.150
 set clock_slew_margin {cts 0.030 eco 0.020}
 set hold_margin 0.08
+# The routed ECO repairs data slews to 10% under the constraints' 1.0 ns, since the antenna rounds
+# after it reroute nets and add diodes (13 pins reached 1.063 ns at sign-off without a margin).
+set eco_slew_margin 10
 
 # ROUTING
 set congestion_iterations 50
