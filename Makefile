@@ -5,7 +5,7 @@ include flow/flow.mk
 SIGNOFF_CONFIG := signoff/lambro_ce.toml
 SIGNOFF := signoff run $(SIGNOFF_CONFIG) -j 8
 
-.PHONY: ci model-test bench function early reset-check check-scan check-scan-fault synthesis-repeat tie-loads tie-loads-fault timing-excerpt
+.PHONY: ci model-test bench function early reset-check check-scan check-scan-fault check-spares-fault synthesis-repeat tie-loads tie-loads-fault timing-excerpt
 .PHONY: power-by-unit clock-tree-power enable-slack kit-decks density fill-timing
 
 # VERIFICATION
@@ -23,6 +23,19 @@ reset-check:
 
 early: $(BUILD)/5_1_place_global.odb
 	$(SIGNOFF) --early $(BUILD)/5_1_place_global.odb --out build/signoff/early
+
+# SPARES AND CLOCK RESERVE CHECKS
+# The flow's spare and clock reserve checks must fail on a copy with a spare input taken off its tie
+# and a reserve clock buffer's supply pin left open, and name each fault.
+SPARES_STAGE ?= 6_cts
+
+check-spares-fault: $(BUILD)/$(SPARES_STAGE).odb
+	@mkdir -p $(BUILD)/spares_fault
+	CHECK_STAGE=$(SPARES_STAGE) $(OPENROAD) tests/cases/spares_fault/plant.tcl > $(BUILD)/spares_fault/check.log 2>&1
+	@while read -r pattern; do \
+	  grep -e "$$pattern" $(BUILD)/spares_fault/check.log || { echo "not reported: $$pattern"; exit 1; }; \
+	done < tests/cases/spares_fault/expected.txt
+	@echo "the spare and clock reserve checks failed on the planted faults, as they must"
 
 # SYNTHESIS REPEAT CHECK
 # Synthesis again from a copy of the checkout at a path of another length must give the same netlist.

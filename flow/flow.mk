@@ -235,7 +235,8 @@ port-register-clocks: $(BUILD)/final.odb $(VIEWS)/lambro_ce_slow.spef $(VIEWS)/l
 # SIGN-OFF
 # The whole sign-off reads the synthesized netlist, the final database and the GDS. Our own checks run
 # first on the same build: the four-state reset check, the floorplan and scan shift checks on the
-# final database and the views check, each also on its planted fault.
+# final database, the views check and the spare and clock reserve checks, each also on its planted
+# fault.
 SIGNOFF_OUT ?= build/signoff/full
 SIGNOFF_FLAGS ?=
 
@@ -244,6 +245,7 @@ signoff: $(BUILD)/1_synth.v $(BUILD)/final.odb $(BUILD)/final.gds
 	$(MAKE) check-floorplan check-floorplan-fault CHECK_STAGE=final
 	$(MAKE) check-scan check-scan-fault CHECK_STAGE=final
 	$(MAKE) check-views check-views-fault
+	$(MAKE) check-spares-fault SPARES_STAGE=final
 	signoff run signoff/lambro_ce.toml -j 8 --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS)
 
 # The IR-drop check feeds each rail where the chip's TopMetal2 straps cross its TopMetal1 stripes.

@@ -76,6 +76,13 @@ def copy(arguments):
 # A window that lies mostly inside the L is the block's. One that lies mostly in the notch is the
 # chip's, because the notch's own layout will fill it. Global markers are the block's, except those
 # of TopMetal2, which is the chip's layer.
+# The deck selects its windows with KLayout's with_density, which divides by the whole window and
+# counts any part outside the boundary as empty (its tile boundary only widens the bounding box).
+# It then prints each selected window's density over the window's part inside the boundary, and the
+# gap to the limit. A window of the block that crosses the notch's edge can therefore be selected
+# while its own density over the L meets the limit: such a marker, with a gap of zero, is listed as
+# "passes over the L" and fails nothing. Any other marker of the block fails the run, as does a
+# marker whose gap cannot be read.
 def field(text):
     return text.rsplit(":", 1)[1].strip(" '").split()[0]
 
@@ -91,6 +98,7 @@ def classify(arguments):
     if root.tag != "report-database" or items is None:
         sys.exit(f"density_copy: {arguments.report} is not a finished report database")
     block_markers = 0
+    passing_markers = 0
     chip_markers = 0
     print(f"{'rule':10s} {'window (um)':32s} {'in L':>6s} {'ratio %':>8s} {'limit %':>8s}  owner")
     for item in items.findall("item"):
@@ -99,6 +107,9 @@ def classify(arguments):
         polygon = next((text for text in texts if text.startswith("polygon:")), None)
         ratio = next((field(text) for text in texts if "ratio_percent" in text), "?")
         limit = next((field(text) for text in texts if "limit_percent" in text), "?")
+        gap = next((field(text) for text in texts if "gap_percent" in text and "area" not in text), None)
+        if gap is None:
+            sys.exit(f"density_copy: marker of {rule} has no gap to its limit")
         if polygon is None:
             sys.exit(f"density_copy: marker of {rule} has no polygon")
         box = db.DPolygon.from_s(polygon.split(":", 1)[1].strip().replace("'", "")).bbox()
@@ -107,10 +118,14 @@ def classify(arguments):
         owner = "chip" if (window and share < 0.5) or rule.startswith("TM2") else "block"
         if owner == "chip":
             chip_markers += 1
+        elif window and share < 1.0 and float(gap) == 0.0:
+            owner = "block, passes over the L"
+            passing_markers += 1
         else:
             block_markers += 1
         print(f"{rule:10s} {str(box):32s} {100 * share:5.1f}% {ratio:>8s} {limit:>8s}  {owner}")
-    print(f"density_copy: {block_markers} markers of the block, {chip_markers} of the chip")
+    print(f"density_copy: {block_markers} markers of the block, {passing_markers} of the block that pass over"
+          f" the L, {chip_markers} of the chip")
     if block_markers:
         sys.exit(1)
 

@@ -13,7 +13,7 @@ read_liberty -corner $corner $platform/lib/sg13g2_stdcell_[dict get $corner_of $
 foreach master $macro_masters {
   read_liberty -corner $corner $sram/lib/${master}_[dict get $sram_corner_of $corner].lib
 }
-read_db $build/final.odb
+read_db $build/[expr {[info exists ::env(FILL_STAGE)] ? $::env(FILL_STAGE) : "final"}].odb
 
 # LATE WITH FILL, EARLY WITHOUT
 # On chip variation takes the maximum parasitics on late paths and the minimum on early ones, so the
