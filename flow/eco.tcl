@@ -7,7 +7,11 @@ load_checkpoint $start {slow fast typical}
 
 # EXTRACTED PARASITICS
 # They come before the constraints, whose port budgets refer to the register at the mean clock arrival.
-foreach corner {slow fast typical} {
+# The slow corner's, which setup repair reads, count the start's metal fill as grounded metal, since
+# the fill slows long data wires by several percent and sign-off's extraction does not see it. The
+# fast corner's, for hold, and the typical corner's, for the clock-pin slew, are without fill.
+read_spef -corner slow $build/objects/${start}_fill_slow.spef
+foreach corner {fast typical} {
   read_spef -corner $corner $build/objects/${start}_$corner.spef
 }
 set ::clock_tree_built 1

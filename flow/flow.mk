@@ -95,27 +95,38 @@ $(BUILD)/8_route.odb: $(BUILD)/stamps/8_route
 
 # ECO ROUNDS
 # Each round times its start on parasitics extracted from it. The second round mends what the first
-# round's own repairs missed, because those were timed on new wires without parasitics.
-$(BUILD)/stamps/9_1_extract: FORCE | $(BUILD)/8_route.odb
-	$(call stamp,,$(BUILD)/8_route.odb flow/parasitics.tcl $(FLOW_COMMON))
+# round's own repairs missed, because those were timed on new wires without parasitics. Each round's
+# start is also filled as the final layout will be, and extracted with its metal fill as grounded
+# metal: the rounds repair setup at the slow corner with the fill counted, so that the timing bound
+# with fill holds, and hold at the fast corner without it.
+ROUTED_FILL_INPUTS := flow/routed_fill.sh flow/stream_gds.py flow/fill.py scripts/fill_shapes.py
+ROUTED_FILL = env KIT_TECH=$(KIT)/sg13g2.lyt KIT_MAP=$(KIT)/sg13g2.map LEF_FILES="$(LEF_FILES)" GDS_FILES="$(GDS_FILES)" \
+  NOTCH="$(NOTCH)" flow/routed_fill.sh
 
-$(BUILD)/objects/8_route_slow.spef $(BUILD)/objects/8_route_fast.spef $(BUILD)/objects/8_route_typical.spef &: $(BUILD)/stamps/9_1_extract
-	$(call run_stage,9_1_extract,env EXTRACT_STAGE=8_route EXTRACT_STEM=$(BUILD)/objects/8_route $(OPENROAD) flow/parasitics.tcl)
+# $(1): the round's start, $(2): its stage number.
+define eco_round
+$$(BUILD)/stamps/$(2)_extract: FORCE | $$(BUILD)/$(1).odb
+	$$(call stamp,,$$(BUILD)/$(1).odb flow/parasitics.tcl $$(ROUTED_FILL_INPUTS) $$(FLOW_COMMON))
 
-$(BUILD)/stamps/9_1_eco: FORCE | $(BUILD)/objects/8_route_slow.spef $(BUILD)/objects/8_route_fast.spef $(BUILD)/objects/8_route_typical.spef
-	$(call stamp,,$(BUILD)/8_route.odb $(BUILD)/objects/8_route_slow.spef $(BUILD)/objects/8_route_fast.spef $(BUILD)/objects/8_route_typical.spef flow/eco.tcl $(FLOW_COMMON) $(SDC))
+$$(BUILD)/objects/$(1)_slow.spef $$(BUILD)/objects/$(1)_fast.spef $$(BUILD)/objects/$(1)_typical.spef $$(BUILD)/objects/$(1)_fill_slow.spef &: $$(BUILD)/stamps/$(2)_extract
+	$$(call run_stage,$(2)_extract,env EXTRACT_STAGE=$(1) EXTRACT_STEM=$$(BUILD)/objects/$(1) $$(OPENROAD) flow/parasitics.tcl)
+	$$(call run_stage,$(2)_fill,$$(ROUTED_FILL) $(1))
+	$$(call run_stage,$(2)_extract_fill,env FILL_SHAPES=$$(BUILD)/objects/$(1)_fill_shapes.txt EXTRACT_STAGE=$(1) \
+	  EXTRACT_STEM=$$(BUILD)/objects/$(1)_fill $$(OPENROAD) flow/parasitics.tcl)
+endef
+$(eval $(call eco_round,8_route,9_1))
+$(eval $(call eco_round,9_1_eco,9_2))
+
+ECO_SPEFS = $(foreach corner,slow fast typical fill_slow,$(BUILD)/objects/$(1)_$(corner).spef)
+
+$(BUILD)/stamps/9_1_eco: FORCE | $(call ECO_SPEFS,8_route)
+	$(call stamp,,$(BUILD)/8_route.odb $(call ECO_SPEFS,8_route) flow/eco.tcl $(FLOW_COMMON) $(SDC))
 
 $(BUILD)/9_1_eco.odb: $(BUILD)/stamps/9_1_eco
 	$(call run_stage,9_1_eco,env ECO_START=8_route ECO_RESULT=9_1_eco $(OPENROAD) flow/eco.tcl)
 
-$(BUILD)/stamps/9_2_extract: FORCE | $(BUILD)/9_1_eco.odb
-	$(call stamp,,$(BUILD)/9_1_eco.odb flow/parasitics.tcl $(FLOW_COMMON))
-
-$(BUILD)/objects/9_1_eco_slow.spef $(BUILD)/objects/9_1_eco_fast.spef $(BUILD)/objects/9_1_eco_typical.spef &: $(BUILD)/stamps/9_2_extract
-	$(call run_stage,9_2_extract,env EXTRACT_STAGE=9_1_eco EXTRACT_STEM=$(BUILD)/objects/9_1_eco $(OPENROAD) flow/parasitics.tcl)
-
-$(BUILD)/stamps/9_eco: FORCE | $(BUILD)/objects/9_1_eco_slow.spef $(BUILD)/objects/9_1_eco_fast.spef $(BUILD)/objects/9_1_eco_typical.spef
-	$(call stamp,,$(BUILD)/9_1_eco.odb $(BUILD)/objects/9_1_eco_slow.spef $(BUILD)/objects/9_1_eco_fast.spef $(BUILD)/objects/9_1_eco_typical.spef flow/eco.tcl $(FLOW_COMMON) $(SDC))
+$(BUILD)/stamps/9_eco: FORCE | $(call ECO_SPEFS,9_1_eco)
+	$(call stamp,,$(BUILD)/9_1_eco.odb $(call ECO_SPEFS,9_1_eco) flow/eco.tcl $(FLOW_COMMON) $(SDC))
 
 $(BUILD)/9_eco.odb: $(BUILD)/stamps/9_eco
 	$(call run_stage,9_2_eco,env ECO_START=9_1_eco ECO_RESULT=9_eco $(OPENROAD) flow/eco.tcl)
