@@ -5,6 +5,12 @@ set start $::env(ECO_START)
 set result $::env(ECO_RESULT)
 load_checkpoint $start {slow fast typical}
 
+# SETUP MARGIN
+# The rounds repair setup on the slow corner's parasitics with the metal fill, which slows the capture
+# clock as much as the launch. The timing bound with fill takes the capture clock without it, and on
+# the routed layout the fill delayed a register's clock by 80 ps, so setup is repaired to 0.1 ns here.
+set eco_setup_margin 0.1
+
 # EXTRACTED PARASITICS
 # They come before the constraints, whose port budgets refer to the register at the mean clock arrival.
 # The slow corner's, which setup repair reads, count the start's metal fill as grounded metal, since
@@ -18,6 +24,10 @@ set ::clock_tree_built 1
 read_constraints
 set_routing_model
 set_dont_use $dont_use_cells
+# Repair here times the wires that it adds on estimates. A long-wire buffer of the smallest size that
+# the second round added (sg13g2_buf_1, 0.16 pF over 780 um) reached 1.03 ns of slew once routed,
+# with antenna diodes on its net, so the rounds add nothing weaker than sg13g2_buf_2.
+set_dont_use sg13g2_buf_1
 set block [ord::get_db_block]
 
 # ROUTED FIGURES
@@ -33,7 +43,7 @@ puts [format "routed: setup %.3f ns, hold %.3f ns, electrical violations %d, clo
   $setup_slack $hold_slack $electrical $clock_slew_limit [llength $slow_clock_pins]]
 
 # NOTHING TO FIX
-if {$setup_slack >= 0 && $hold_slack >= 0 && $electrical == 0 && ![llength $slow_clock_pins]} {
+if {$setup_slack >= $eco_setup_margin && $hold_slack >= 0 && $electrical == 0 && ![llength $slow_clock_pins]} {
   puts "no violation on the routed design, which is kept as it is"
   save_checkpoint $result
   exit
@@ -114,7 +124,7 @@ strengthen_sram_inputs 0
 repair_clock_pin_slew $clock_slew_limit $result {} 1
 
 repair_design -slew_margin $eco_slew_margin
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin
 strengthen_sram_inputs 1
 
