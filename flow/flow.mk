@@ -116,6 +116,7 @@ $$(BUILD)/objects/$(1)_slow.spef $$(BUILD)/objects/$(1)_fast.spef $$(BUILD)/obje
 endef
 $(eval $(call eco_round,8_route,9_1))
 $(eval $(call eco_round,9_1_eco,9_2))
+$(eval $(call eco_round,9_2_eco,9_3))
 
 ECO_SPEFS = $(foreach corner,slow fast typical fill_slow,$(BUILD)/objects/$(1)_$(corner).spef)
 
@@ -125,11 +126,19 @@ $(BUILD)/stamps/9_1_eco: FORCE | $(call ECO_SPEFS,8_route)
 $(BUILD)/9_1_eco.odb: $(BUILD)/stamps/9_1_eco
 	$(call run_stage,9_1_eco,env ECO_START=8_route ECO_RESULT=9_1_eco $(OPENROAD) flow/eco.tcl)
 
-$(BUILD)/stamps/9_eco: FORCE | $(call ECO_SPEFS,9_1_eco)
+$(BUILD)/stamps/9_2_eco: FORCE | $(call ECO_SPEFS,9_1_eco)
 	$(call stamp,,$(BUILD)/9_1_eco.odb $(call ECO_SPEFS,9_1_eco) flow/eco.tcl $(FLOW_COMMON) $(SDC))
 
+$(BUILD)/9_2_eco.odb: $(BUILD)/stamps/9_2_eco
+	$(call run_stage,9_2_eco,env ECO_START=9_1_eco ECO_RESULT=9_2_eco $(OPENROAD) flow/eco.tcl)
+
+# A third round mends the few nets that the second round's rerouting left over a bar (two data pins
+# at 1.005 ns of slew in run work-1.2c), and keeps the second round's result where nothing is over.
+$(BUILD)/stamps/9_eco: FORCE | $(call ECO_SPEFS,9_2_eco)
+	$(call stamp,,$(BUILD)/9_2_eco.odb $(call ECO_SPEFS,9_2_eco) flow/eco.tcl $(FLOW_COMMON) $(SDC))
+
 $(BUILD)/9_eco.odb: $(BUILD)/stamps/9_eco
-	$(call run_stage,9_2_eco,env ECO_START=9_1_eco ECO_RESULT=9_eco $(OPENROAD) flow/eco.tcl)
+	$(call run_stage,9_3_eco,env ECO_START=9_2_eco ECO_RESULT=9_eco $(OPENROAD) flow/eco.tcl)
 
 $(BUILD)/stamps/10_finish: FORCE | $(BUILD)/9_eco.odb
 	$(call stamp,,$(BUILD)/9_eco.odb flow/finish.tcl $(FLOW_COMMON))
