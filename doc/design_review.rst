@@ -220,31 +220,40 @@ release 1.1.
      - The block's own tiled fill over the L only (``flow/fill.py``), decap
        cells in the rows before detailed routing, and density measured by
        the kit's deck on a copy that carries the L on 189/0.
-     - ``runs/fill_density.rst``, run work-1.2's density reading
+     - ``runs/fill_density.rst``; run work-1.2c's density reading and
+       ``make density`` (``runs/release_1_2.rst``)
    * - DR-19
      - One extraction with all fill grounded also slows capture clocks, which
        hides setup and hold loss at 39 and 52 ps of margin.
      - high
      - Late paths with the metal fill as grounded metal and early paths
        without it, every endpoint, both modes, both corners
-       (``make fill-timing``).
-     - the timing-with-fill table of ``runs/release_1_2.rst``
+       (``make fill-timing``). The bound read -0.216 ns on a final layout
+       whose ECO rounds did not see the fill (run work-1.2b), mostly from
+       data paths slowed about 6%; the ECO rounds now repair setup on an
+       extraction of their start with its fill, to 0.1 ns.
+     - the timing-with-fill tables of ``runs/release_1_2.rst``, runs
+       work-1.2b and work-1.2c
    * - DR-20
      - Unclocked spare scan flops stop the scan tracing, and a spare flop
        clocked from a full leaf breaks the fanout limit.
      - high
      - Spare flops are plain reset flops. Each cluster has a net of the
        ``clk`` tree with fewer than 8 loads within 150 um, or a reserve
-       buffer, and the flow checks both at every stage.
+       buffer, and the flow checks both at every stage, with every supply
+       pin of the spares and reserves (``make check-spares-fault``).
      - floorplan and scan shift checks, the flow's spare and reserve checks,
-       run work-1.2
+       runs work-1.2b and work-1.2c
    * - DR-21
      - The plan turned on the kit's extra DRC rules, which whole runs already
        run; only ``--release`` leaves them out above 10,000 cells.
      - low
      - No key. A whole run's DRC with the fill shows the extra rules ran, and
        its time is measured against the configuration's patience.
-     - ``runs/fill_density.rst``, run work-1.2's DRC item
+     - run work-1.2b's DRC item with the filled GDS: the extra rules ran
+       (862 KLayout rules, no marker) and ended 43 minutes into a sign-off
+       run with other runs beside it, with no time-out at the configuration's
+       patience of 3; LVS ended 22 minutes in (``runs/release_1_2.rst``)
    * - DR-22
      - The plan read the four macro input nets of the strict antenna reading
        as per-layer violations.
@@ -257,9 +266,11 @@ release 1.1.
        3.81 ns of latency, with 157 delay buffers balancing the gated
        branches, and the tree builder's handling of the gates was not tried.
      - medium
-     - The tree builder no longer counts a gated branch as its gate's
-       insertion delay, so it adds no delay buffers against it. Open: this
-       broke port-register skew (0.89 ns against 0.5), so the port registers
-       must be balanced again or the change undone.
-     - tree-stage trials in ``runs/clock_tree.rst``, run work-1.2's partial
-       sign-off (``runs/release_1_2.rst``)
+     - Tried and undone. Without the gates' insertion delay the tree lost
+       about 155 delay buffers and setup gained 27 ps at the tree stage, but
+       the gated port registers came up to 0.9 ns after the ungated ones,
+       against the port-register skew bar of 0.5 ns. The tree keeps 1.1's
+       settings; its delay chains stay.
+     - tree-stage trials in ``runs/clock_tree.rst``; run work-1.2's partial
+       sign-off (skew 0.89 ns) and run work-1.2b's sign-off (0.354 ns)
+       (``runs/release_1_2.rst``)

@@ -856,12 +856,15 @@ TopMetal1. TopMetal2 and the notch belong to the chip.
   and redraw the metal fill around its new wires.
 * Density is measured by the kit's deck, unchanged, on a copy of the GDS that
   carries the L as its boundary on 189/0. Windows that lie mostly in the notch
-  are the chip's.
+  are the chip's. A window of the block that crosses the notch's edge is
+  judged by the density over its part in the L, which the deck prints.
 
 The SPEF that sign-off extracts holds no fill. Its effect is bounded by a
 second extraction with the metal fill as grounded metal: late paths are timed
 with it and early paths without it, at both corners in both modes, and both
-setup and hold must stay positive at that bound.
+setup and hold must stay positive at that bound. The ECO rounds draw the same
+fill on their start and repair setup at the slow corner on an extraction
+with it, to 0.1 ns, since the bound takes the capture clock without fill.
 
 Power
 -----

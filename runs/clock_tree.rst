@@ -253,6 +253,12 @@ Without the gates' insertion delay the tree lost about 155 delay buffers and
 ones by their branch, so the tree alone reads worse, and hold repair added
 about 260 delay cells (1,022 against 763). After repair setup gained 27 ps at
 the tree stage, and the 5% derate on the clock paths now applies to 1.2 ns
-less. We kept ``-no_insertion_delay``. Driving the gates from a level nearer
-the root was not tried. The power and the routed slack of this choice are
-those of run work-1.2 (``release_1_2.rst``).
+less. ``-no_insertion_delay`` was taken into run work-1.2, whose partial
+sign-off then failed the port-register skew bar: 0.89 ns against 0.5 at the
+slow corner, 64 of 403 port registers over, because most port registers sit
+behind gates and now came up to a nanosecond after the ungated ones. The
+change was undone (commit 26aea8e), and run work-1.2b's tree, built with 1.1's
+settings, gave the same tree-stage figures as the first row above and 0.354 ns
+of port-register skew at sign-off (``release_1_2.rst``). Driving the gates
+from a level nearer the root, or delaying only the ungated port registers,
+was not tried.

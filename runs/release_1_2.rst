@@ -4,8 +4,9 @@ Release 1.2 (in progress)
 Release 1.2 makes the block's base layers final for tape-out: spare cells for
 a later fix in metal alone, decap cells and the block's own fill for the
 kit's density rules, timing bounded with that fill, and timing models for scan
-shift. The RTL is that of release 1.1. The tree builder no longer holds the
-ungated registers back to the gated branches (R6-1).
+shift. The RTL is that of release 1.1, and so is the clock tree: the tree
+built without the gates' insertion delay (R6-1) broke the port-register skew
+bar and was undone.
 
 Changes
 -------
@@ -15,17 +16,29 @@ Changes
   once legal (``flow/spares.tcl``). The flow checks every cluster at every
   later stage, and that each spare flop has a net of the ``clk`` tree with
   fewer than 8 loads within 150 um, which four clusters get from a reserve
-  buffer (specification, Spare cells).
+  buffer (specification, Spare cells). The reserve buffers' supplies are
+  connected before they are kept from repair, and the reserve check fails on
+  any open supply pin of a spare cell or reserve buffer
+  (``make check-spares-fault`` plants one).
 * Decap cells, with one- and two-site fill cells for odd gaps, fill the rows
   at the end of global routing, before detailed routing. Antenna repair and
   the ECO take them out, place their cells, and fill the gaps again.
 * ``flow/fill.py`` fills the L after the final database is streamed
   (``fill_density.rst``).
-* The tree is built with ``-no_insertion_delay`` (``clock_tree.rst``).
+* Each ECO round's start is filled and extracted a second time with its metal
+  fill as grounded metal (``flow/routed_fill.sh``). The rounds repair setup on
+  that slow-corner extraction to 0.1 ns, hold and clock-pin slew on the plain
+  fast and typical ones, data slews 10% under the bar, and add no buffer
+  smaller than ``sg13g2_buf_2``. A third round mends what the second leaves
+  over a bar.
+* The tree is built as in release 1.1, with the gates' insertion delay
+  counted (``clock_tree.rst``).
 * Slow and fast Liberty models of the shift mode, beside the functional ones,
   and the spare list are views, compared by sign-off's rebuilt check.
 * ``make fill-timing`` bounds the timing with the metal fill extracted as
   grounded metal, and ``make density`` runs the kit's density deck over the L.
+  A window of the block that crosses the notch's edge is judged by the
+  density that the deck itself prints for its part in the L.
 
 Runs
 ----
@@ -39,24 +52,53 @@ Runs
    * - ``work-1.2``
      - 7d5d5e9 for the flow to the final database, 26c56dd for the fill and
        the views, in the working checkout (10 characters)
-     - The flow from an empty stage table (every stage rebuilt, synthesis
-       included) with the spares, the decaps and the new tree, to the final
-       database, the filled GDS and the views, which are committed
-       (50c051f). The views check passed and failed on its six planted
-       faults. Sign-off runs on it had started but not finished when this
-       record was written.
-   * - ``fill-1.1``
-     - 26c56dd's ``flow/fill.py`` on release 1.1's first ECO layout
-     - The fill and the density over the L (``fill_density.rst``).
-   * - ``ci-7d5d5e9``
-     - 7d5d5e9, clean clone with an empty HOME
-     - ``ci: 10 passed, 0 failed`` in 45 minutes at ``nice 10`` beside run
-       work-1.2's detailed routing and two KLayout decks. The early
-       sign-off, the floorplan check and the scan shift check passed on the
-       placed database with the spares.
+     - The flow with the spares, the decaps and the tree without the gates'
+       insertion delay. A partial sign-off run failed port-register skew
+       (0.89 ns), the reserve buffers' supply pins and 13 data slews
+       (1.063 ns); the sections on it are kept at the end of this record.
+   * - ``work-1.2b``
+     - 26aea8e, working checkout (10 characters), from an empty ``build/``
+       on a replaced machine
+     - The whole flow and ``make signoff --record``: our own checks passed,
+       and sign-off gave ``SIGNOFF FAIL: 28 passed; failed: electrical,
+       rebuilt``. Slack, port-register skew (0.354 ns), the supply pins, DRC
+       with the extra rules and LVS on the filled GDS passed. Eight pins on
+       one net reached 1.03 ns of slew, and the committed views were still
+       run work-1.2's. The timing bound with fill read -0.216 ns.
+   * - ``fill-8_route``
+     - 26aea8e's layout, c8771cf's scripts
+     - The fill on work-1.2b's routed database, with and without a 1.5 um
+       keep-out around the clock wires, its density and its timing bound.
+   * - ``work-1.2c``
+     - 7351229, working checkout (8 characters), stages up to detailed
+       routing taken from work-1.2b's build (their inputs are equal)
+     - The ECO rounds with the fill and the new margins, then ``make signoff
+       --record``: our own checks passed, and sign-off gave ``SIGNOFF FAIL:
+       28 passed; failed: electrical, rebuilt``. Setup +0.207 ns, hold
+       +0.079 ns, port-register skew 0.353 ns, power 17.46 mW, DRC with the
+       extra rules and LVS on the filled GDS passed. Two data pins on one
+       net reached 1.005 ns of slew, and the committed views were still run
+       work-1.2's. The timing bound with fill read -0.044 ns. An earlier
+       start of this run, with ``sg13g2_buf_1`` still allowed in the ECO,
+       made the same slow buffer as work-1.2b and was stopped at its views.
+   * - ``work-1.2d``
+     - 690aa21, working checkout (8 characters), stages up to the second
+       ECO round taken from work-1.2c's build
+     - A third ECO round, then ``make signoff --record``: our own checks passed, and sign-off gave ``SIGNOFF FAIL: 29 passed; failed: electrical; not applicable: frozen, levels, faults, record``. Only the two data pins of work-1.2c, at 1.005 ns of slew, failed; rebuilt passed with the views committed from this run, and the timing bound with fill read +0.047 ns, positive at every endpoint.
+   * - ``ci-690aa21``
+     - 690aa21, clean clone with an empty HOME
+     - ``ci: 10 passed, 0 failed`` in 12.4 minutes at ``nice 10`` beside run
+       work-1.2d's sign-off.
+   * - ``ci-7351229``
+     - 7351229, clean clone with an empty HOME
+     - ``ci: 10 passed, 0 failed`` in 14 minutes at ``nice 10`` beside run
+       work-1.2c's first ECO round and work-1.2b's sign-off.
 
-Run work-1.2 by stage
----------------------
+Run work-1.2b by stage
+----------------------
+
+From an empty ``build/``, 8 threads, with run work-1.2c's ECO and other jobs
+beside it from the first ECO round on.
 
 .. list-table::
    :header-rows: 1
@@ -67,93 +109,126 @@ Run work-1.2 by stage
      - setup, slow (ns)
      - hold, fast (ns)
      - time (s)
+   * - synthesis to power grid
+     - 
+     - 
+     - 
+     - 
+     - 76
    * - global placement, spares added
      - 59,393
      - 48.2
      - ideal clocks
      - ideal clocks
-     - 307
+     - 136
    * - detailed placement
      - 60,825
      - 48.6
      - +0.440
      - -0.234
-     - 167
+     - 93
    * - tree alone
-     - 62,658
-     - 49.7
-     - -0.424
-     - -0.873
-     -
+     - 62,813
+     - 49.8
+     - +0.027
+     - -0.296
+     - 
    * - tree and repair
-     - 63,687
+     - 63,580
      - 50.4
-     - +0.073
-     - +0.072
-     - 547
-   * - global route, before repair
-     - 63,687
-     - 50.4
-     - -0.151
-     - -0.009
-     -
-   * - global route, after repair
-     - 63,924
-     - 50.5
-     - -0.019
+     - +0.046
      - +0.070
-     - 289
-   * - detailed route, extracted
-     - 63,954
+     - 274
+   * - global route, before repair
+     - 63,580
+     - 50.4
+     - -0.113
+     - -0.014
+     - 
+   * - global route, after repair
+     - 63,835
      - 50.5
-     - +0.129
-     - -0.052
-     - 5,459
+     - -0.018
+     - +0.055
+     - 139
+   * - detailed route, extracted
+     - 
+     - 
+     - +0.171
+     - -0.045
+     - 1,881
+   * - first ECO round
+     - 64,150
+     - 50.7
+     - +0.122
+     - +0.032
+     - 2,111
+   * - second ECO round, final
+     - 64,171
+     - 50.7
+     - +0.119 (sign-off)
+     - +0.079 (sign-off)
+     - 1,532
 
-The routed figures are the first ECO round's own reading on extracted
-parasitics, before its repair. Release 1.1's routed database read +0.039 ns
-at sign-off after both rounds. The detailed router ended with no violation
-and one round of antenna repair. It took 91 minutes, against 35 for release
-1.1's layout on the same machine. The machine was loaded with another build,
-a CI run and two KLayout decks at the time, and the router spent 2.5 times
-1.1's processor time in its first pass, so the decaps' Metal1 likely costs
-some of it. That was not separated.
+The routed and first-round figures are the next ECO round's own reading on
+its extraction, before its repair. The detailed router ended with no
+violation after one round of antenna repair in 31 minutes, against 91 for
+run work-1.2 on a loaded machine. The fill stage took 147 s, the views 6
+minutes, and sign-off 52 minutes with the flow of run work-1.2c beside it.
+
+The tree stage gave the same figures as the tree-stage trial of 1.1's
+settings on work-1.2's placement (``clock_tree.rst``), and the sign-off
+figures of the tree are those of release 1.1: port-register skew 0.354 ns at
+the slow corner (0.5 allowed), clock-pin slew 126 ps at the typical corner
+(150), power 17.46 mW.
+
+Eight pins reached 1.03 ns of slew at the slow corner, all on one net: a
+long-wire buffer of the smallest size (``wire24326``, ``sg13g2_buf_1``)
+that the second ECO round added on a net of three antenna diodes drives
+0.16 pF over 780 um. The round timed it on an estimate, and routed, it is
+slower. The first start of run work-1.2c, whose flow then differed only in
+its ECO rounds, made the same buffer on the same net, so the rounds now add
+no buffer smaller than ``sg13g2_buf_2``. Run work-1.2c then left two pins of
+another net at 1.005 ns (``_152006_/Y``, an ``a22oi_1`` driving 0.08 pF
+over 241 um, and ``_152008_/C``), which its second round had rerouted after
+repair; a third round now mends what the second leaves over a bar.
 
 Spare cells and the clock reserve
 ---------------------------------
 
 The spare stage placed 78 clusters, all on the 180 um grid: 780 spare cells,
-1.2% of the placed cells, and 234 ties. Every point of the free row segments
-that can hold a cluster lay within 119.8 um of a spare flop as placed, and
-within 124.2 um after legalization. The 20 um pockets between the core edge
-and the macros' keep-outs lie up to 272.3 um from one. They are left out of
-the reach and listed here.
+1.2% of the placed cells, and 234 ties (runs work-1.2b and work-1.2c share
+this stage). Every point of the free row segments that can hold a cluster lay
+within 119.8 um of a spare flop as placed, and within 124.2 um after
+legalization. The 20 um pockets between the core edge and the macros'
+keep-outs lie up to 272.3 um from one. They are left out of the reach and
+listed here.
 
 After the tree, four spare flops had no net of ``clk`` with fewer than 8 loads
 within 150 um, and each got a reserve buffer::
 
    clock reserve: reserve_006_clock_buffer on clknet_4_4__leaf_u_interp.g_bank\[0\].bank_clk, 151.2 um away
-   clock reserve: reserve_068_clock_buffer on clknet_5_31__leaf_u_solver.datapath_clk, 159.5 um away
+   clock reserve: reserve_068_clock_buffer on clknet_3_7_0_u_solver.datapath_clk, 159.5 um away
    clock reserve: reserve_069_clock_buffer on clknet_5_16__leaf_u_solver.datapath_clk, 163.8 um away
-   clock reserve: reserve_075_clock_buffer on clknet_5_31__leaf_u_solver.datapath_clk, 230.2 um away
-   clock reserve: 1022 nets of clk below 8 loads, worst distance from a spare flop 147.7 um
+   clock reserve: reserve_075_clock_buffer on clknet_3_7_0_u_solver.datapath_clk, 230.2 um away
+   clock reserve: 1199 nets of clk below 8 loads, worst distance from a spare flop 147.7 um
 
 Three of the four reserves hang on gated nets (the solver's datapath clock), so
-a fix that uses them clocks its flop through that gate. The spare and reserve
-checks fail the flow when they do not hold. They were seen to fail on real
-layouts while the placement of the clusters was developed: 16 flops had no
-free leaf within reach before the reserve existed, and clusters placed in a
-short row segment by a macro were moved 147 um by legalization.
+a fix that uses them clocks its flop through that gate. Their supply pins are
+now connected (sign-off's grid check passed in run work-1.2b). The spare and
+reserve checks fail the flow when they do not hold; ``make
+check-spares-fault`` takes a spare NAND's input off its tie and opens a
+reserve buffer's VDD pin on a copy of the tree stage, and both checks failed
+on it and named the faults::
 
-Density with the decaps
------------------------
+   check_spares failed: spare cells: spare_000_nand2_0/A is not on its tie
+   check_clock_reserve failed: 1 supply pins of spare cells or reserve buffers are on no net of their kind: reserve_006_clock_buffer/VDD
 
-Run work-1.2's routed database (``8_route.odb``, before the ECO rounds) was
-written as DEF, streamed by ``flow/stream_gds.py`` and filled by
-``flow/fill.py`` (301 s). The rows now hold decaps, so Metal1 gets only 3.1%
-of the L as fill, against 20.9% on release 1.1's layout, and the decaps' own
-Metal1 makes up the rest. ``scripts/density_copy.py windows`` read, over the
-L and in the 13 windows of the block:
+Density of the final layout (work-1.2c)
+---------------------------------------
+
+``scripts/density_copy.py windows`` read run work-1.2c's final GDS before and
+after ``flow/fill.py`` (160 s), over the L and in the 13 windows of the block:
 
 .. list-table::
    :header-rows: 1
@@ -164,40 +239,40 @@ L and in the 13 windows of the block:
      - filled, global
      - filled, windows
    * - Activ
-     - 38.28%
-     - 36.56 to 41.36%
-     - 39.76%
-     - 38.99 to 41.36%
+     - 38.31%
+     - 36.63 to 41.43%
+     - 39.79%
+     - 39.01 to 41.43%
    * - GatPoly
-     - 25.47%
-     - 23.06 to 27.66%
-     - 26.18%
-     - 24.41 to 27.68%
+     - 25.42%
+     - 23.19 to 27.61%
+     - 26.13%
+     - 24.34 to 27.63%
    * - Metal1
      - 39.46%
-     - 37.65 to 41.51%
+     - 37.71 to 41.54%
      - 42.54%
-     - 41.55 to 42.75%
+     - 41.58 to 42.75%
    * - Metal2
-     - 11.97%
-     - 9.00 to 14.44%
-     - 36.73%
-     - 30.27 to 38.58%
+     - 12.05%
+     - 9.08 to 14.51%
+     - 36.62%
+     - 30.28 to 38.42%
    * - Metal3
-     - 15.28%
-     - 12.32 to 17.94%
-     - 37.23%
-     - 29.75 to 39.19%
+     - 15.40%
+     - 12.32 to 18.19%
+     - 37.27%
+     - 29.94 to 39.35%
    * - Metal4
-     - 11.95%
-     - 5.98 to 16.33%
-     - 45.56%
-     - 37.46 to 50.16%
+     - 11.91%
+     - 5.95 to 16.26%
+     - 45.96%
+     - 38.29 to 50.47%
    * - Metal5
-     - 9.14%
-     - 7.61 to 10.93%
-     - 44.37%
-     - 40.85 to 45.39%
+     - 9.09%
+     - 7.72 to 10.82%
+     - 44.62%
+     - 41.24 to 45.62%
    * - TopMetal1
      - 5.78%
      - 5.64 to 5.92%
@@ -208,158 +283,315 @@ Against the kit's minimums (35% globally and 25% in a window for Activ and
 Metal1 to Metal5, 15% for GatPoly, 25% for TopMetal1) every layer of the block
 passes over the L and in every window of the block, and none comes near a
 maximum (55% and 65% for Activ, 60% and 75% for the metals, 70% for
-TopMetal1). Metal2 and Metal3 have the least margin, 1.7 and 2.2 points
-globally. The decaps alone bring Activ from 32.6% (release 1.1) to 38.3%.
-The final database, after the ECO rounds, was not measured.
+TopMetal1). Metal2 and Metal3 have the least margin, 1.6 and 2.3 points
+globally. The decaps bring Activ from 32.6% (release 1.1) to 38.3%.
 
-The kit's density deck, unchanged, then ran on the measurement copy of this
-filled GDS (``scripts/kit_decks.sh`` with ``DECK_NOTCH``, 1,210 s at 4
-threads). It gave no global marker on any layer of the block. It gave 13
-markers of the chip (the two windows over the notch and TopMetal2's global
-rule) and 8 in windows of the block, each in a window that crosses the
-notch's edge::
+``make density`` ran the kit's density deck, unchanged, on the measurement
+copy that carries the L on 189/0 (about 9 minutes at 4 threads) and passed::
 
-   AFil.g2    (1328,400;2128,1200)              59.7%   39.777   25.000  block
-   M2Fil.h    (1200,400;2000,1200)              63.6%   34.217   25.000  block
-   M2Fil.h    (800,796;1600,1596)               63.7%   34.985   25.000  block
-   M2Fil.h    (1328,400;2128,1200)              59.7%   34.885   25.000  block
-   M3Fil.h    (1200,400;2000,1200)              63.6%   34.716   25.000  block
-   M3Fil.h    (800,796;1600,1596)               63.7%   35.996   25.000  block
-   M3Fil.h    (1328,400;2128,1200)              59.7%   35.578   25.000  block
-   M4Fil.h    (800,796;1600,1596)               63.7%   38.283   25.000  block
+   density_copy: 0 markers of the block, 8 of the block that pass over the L, 13 of the chip
 
-The density that the deck prints for each of them, over the window's part in
-the L, is 34 to 40% against 25%. As on release 1.1's layout, the deck selects
-its windows on the density over the whole window, notch included, and the
-notch holds no block shapes. So ``make density`` fails on this layout, on
-markers whose own figures pass, and these eight stay listed until a window
-test over the L alone decides them.
+The 13 markers of the chip are TopMetal2's global rule and the two windows
+that lie mostly in the notch (10.2% and 18.8% of their area in the L), whose
+densities over the L part are 35.8 to 58.4%. The other 8 lie in windows of
+the block that cross the notch's edge (59.7 to 63.7% in the L)::
 
-Timing with fill, on the routed layout
+   AFil.g2    (1328,400;2128,1200)              59.7%   39.802   25.000  block, passes over the L
+   M2Fil.h    (1200,400;2000,1200)              63.6%   34.047   25.000  block, passes over the L
+   M2Fil.h    (800,796;1600,1596)               63.7%   35.137   25.000  block, passes over the L
+   M2Fil.h    (1328,400;2128,1200)              59.7%   34.772   25.000  block, passes over the L
+   M3Fil.h    (1200,400;2000,1200)              63.6%   34.563   25.000  block, passes over the L
+   M3Fil.h    (800,796;1600,1596)               63.7%   36.316   25.000  block, passes over the L
+   M3Fil.h    (1328,400;2128,1200)              59.7%   35.556   25.000  block, passes over the L
+   M4Fil.h    (800,796;1600,1596)               63.7%   39.104   25.000  block, passes over the L
+
+The deck selects its windows with KLayout's ``with_density``, whose tile
+boundary only widens the bounding box: it divides by the whole window and
+counts the notch as empty. It then prints, for each window that it selected,
+the density over the window's part inside the boundary and the gap to the
+limit, and for these eight the gap is zero (34.0 to 39.8% against 25%).
+``make density`` therefore lists them and fails only on a marker of the block
+with a gap. On the same routed layout without fill (work-1.2b's
+``8_route``, streamed) it failed as it must, with 57 markers of the block::
+
+   density_copy: 57 markers of the block, 6 of the block that pass over the L, 13 of the chip
+
+On run work-1.2d's final GDS, after its third ECO round, the same reading
+gave the same figures to within 0.01 point (Metal2 36.61%), and ``make
+density`` passed again with the same markers.
+
+The density that the chip sees in a window across the notch's edge depends
+on what the chip draws in the notch, and is the chip's to check.
+
+Timing with fill, on work-1.2b's routed layout (fill-8_route)
+-------------------------------------------------------------
+
+Work-1.2b's routed database (``8_route.odb``, before the ECO rounds) was
+streamed and filled as the final database is, and extracted again with its
+1,038,913 metal fill shapes joined to ``VSS`` as special wires
+(``FILL_SHAPES``). The total net capacitance of the slow corner's SPEF rose by
+11.7%. ``scripts/fill_timing.tcl`` timed each mode and corner in a session of
+its own, with on-chip variation taking the filled SPEF on late paths and the
+plain one on early paths. At the slow corner in the functional mode setup
+fell from +0.171 ns to -0.229 ns (2 endpoints, TNS -0.262 ns) and hold from
+-0.068 to -0.147 ns; at the fast corner hold read -0.070 ns. These are before
+the ECO rounds and their hold repair.
+
+The worst path at the bound runs from ``u_sequencer.slot_clear_reg`` to the
+enable of the gate ``u_interp.g_bank[0].u_gate``. With the plain SPEF on both
+sides it has +0.30 ns; at the bound -0.23 ns::
+
+                                  plain     late with fill
+   launch clock at the register   3.87      3.95
+   data path                      6.57      6.97
+   gate enable arrival           10.44     10.92
+   capture clock, without fill   11.24     11.24
+
+So 400 ps of the 530 come from the data path, whose long wires are driven by
+one- and two-drive cells (slews of 0.5 ns); the fill slows it by 6%. The
+other 80 ps come from the launch clock, which at the bound sees the fill
+while the capture clock does not; the two branches part at the tree's root.
+
+A 1.5 um keep-out around the clock wires (a trial of ``flow/fill.py`` with the
+clock nets' segments read from the database) gave -0.196 ns, 33 ps better,
+and took Metal2's fill from 24.8% to 23.1% of the L, leaving Metal2 at 35.10%
+against the 35% minimum. It was not kept. The margin is recovered instead
+where the fill costs it, in the data paths: each ECO round's start is filled
+and extracted with the fill, and the round repairs setup at the slow corner
+on that extraction to 0.1 ns, which covers the clock's share that the bound
+keeps and the round's own extraction does not.
+
+Timing with fill, on the final layouts
 --------------------------------------
 
-``flow/parasitics.tcl`` extracted the same routed database (``8_route.odb``)
-again with the 1,032,621 metal fill shapes of the filled copy above added to
-``VSS`` as special wires, so that the extraction counts them as grounded
-metal (``FILL_SHAPES``). The extraction sees them: the total net capacitance
-of the slow corner's SPEF rose from 509.4 pF to 569.2 pF, by 11.7%.
-``scripts/fill_timing.tcl`` then timed each mode and corner in a session of
-its own, with on-chip variation taking the filled SPEF on late paths and the
-plain one on early paths, and again with the plain SPEF on both:
+``make fill-timing`` on each final database: the GDS's 1.04 million metal fill
+shapes extracted as grounded metal on late paths, the views' SPEF without
+fill on early paths, each mode and corner in a session of its own, beside
+the plain SPEF on both. Setup WNS and hold WNS in ns, with the endpoints
+below zero:
 
 .. list-table::
    :header-rows: 1
 
    * - mode, corner
-     - setup, plain (ns)
-     - setup, late with fill (ns)
-     - hold, plain (ns)
-     - hold, early without fill (ns)
-   * - func, slow
-     - +0.129
-     - -0.079 (16 endpoints, TNS -0.597)
-     - +0.026
-     - -0.116 (4 endpoints)
-   * - func, fast
-     - +2.254
-     - +2.190
-     - -0.051 (7 endpoints)
-     - -0.096 (10 endpoints)
-   * - shift, slow
-     - +4.124
-     - +3.958
-     - +0.026
-     - -0.116 (4 endpoints)
-   * - shift, fast
-     - +6.479
+     - work-1.2b plain
+     - work-1.2b bound
+     - work-1.2c plain
+     - work-1.2c bound
+     - work-1.2d plain
+     - work-1.2d bound
+   * - func, slow, setup
+     - +0.119
+     - -0.216 (10, TNS -0.944)
+     - +0.207
+     - -0.044 (4, TNS -0.112)
+     - +0.255
+     - +0.047
+   * - func, slow, hold
+     - +0.181
+     - +0.069
+     - +0.185
+     - +0.071
+     - +0.185
+     - +0.071
+   * - func, fast, setup
+     - +2.260
+     - +2.177
+     - +2.290
+     - +2.213
+     - +2.300
+     - +2.241
+   * - func, fast, hold
+     - +0.079
+     - +0.047
+     - +0.079
+     - +0.046
+     - +0.081
+     - +0.046
+   * - shift, slow, setup
+     - +4.122
+     - +3.967
+     - +4.118
+     - +3.964
+     - +4.118
+     - +3.964
+   * - shift, slow, hold
+     - +0.181
+     - +0.069
+     - +0.185
+     - +0.071
+     - +0.185
+     - +0.071
+   * - shift, fast, setup
+     - +6.474
+     - +6.426
+     - +6.473
      - +6.423
-     - -0.051 (7 endpoints)
-     - -0.096 (10 endpoints)
+     - +6.473
+     - +6.423
+   * - shift, fast, hold
+     - +0.079
+     - +0.047
+     - +0.079
+     - +0.046
+     - +0.081
+     - +0.046
 
-These are before the ECO rounds, whose hold repair the plain figures still
-lack. The worst setup path at the bound enters at the port ``tap_ready`` and
-ends at ``tap_delay[4]_reg``::
-
-   2.98 ^ store_dout[39]_reg/CLK (sg13g2_sdfrbpq_2)
-   4.80    7.78 v input external delay
-  ...
-  10.68 ^ tap_delay[4]_reg/CLK (sg13g2_sdfrbpq_1)
-  -0.08   slack (VIOLATED)
-
-Its input delay refers to the register that the constraints take as the mean
-clock arrival, here ``store_dout[39]_reg`` behind the matrix store's gate
-``g_group[4]``, whose clock arrives 2.98 ns after the edge with the fill,
-while the capturing register's arrives 1.99 ns after it without. Since the
-tree no longer holds the ungated registers back, the gated ones arrive up to
-a nanosecond later, and the reference register can be one of them. At that bound the fill costs 208 ps of setup at the slow corner and 45
-to 142 ps of hold, so both go negative, and the fill must not be frozen as it
-is. The bound puts the fill on the launching clock's branch and not on the
-capturing one, and every fill square sits at the kit's least space of
-0.42 um from the wires, clock wires included. Wider keep-outs around the
-clock nets, where the tree's 2 to 3 ns of insertion meets the fill, are the
-first remedy to try. They need the clock wires' shapes in the fill script,
-which it does not read yet. Neither was done here.
+Sign-off's own setup and hold slacks equal the plain columns (work-1.2b:
++0.119 and +0.079 ns). In work-1.2b, whose ECO rounds timed setup without
+fill, the bound read -0.216 ns; the worst path was the clock gate enable of
+the routed layout above. In work-1.2c, whose rounds repaired setup on their
+start's filled extraction to 0.1 ns, it read -0.044 ns at four endpoints, all
+on paths from the port ``tap_ready`` into ``tap_delay[*]_reg``. Their input
+budget refers to the register at the mean clock arrival, here
+``pick_lag[6]_reg`` behind the picker's gate, which the bound times midway
+between its late clock with fill and its early clock without, while the
+capturing register's clock is early and without fill; a hold delay cell of
+0.72 ns sits on that path. In work-1.2d a third round repaired setup on its
+start's filled extraction again (it read +0.065 ns there, against its 0.1 ns
+target), and the bound read +0.047 ns: positive at every endpoint, in both
+modes at both corners. Hold at the bound stays positive everywhere, at
++0.046 ns and more.
 
 The ECO rounds
 --------------
 
-The first ECO round took 75 minutes: it rerouted 1,114 nets and needed three
-rounds of antenna repair, each a pass of the detailed router over the whole
-block. The second round then read, on its own extraction::
+Each round reads its start's extraction; the line below is its own reading
+before its repair, at the slow corner for setup (with the start's fill in
+runs work-1.2c and work-1.2d) and the fast corner for hold:
 
-   routed: setup 0.124 ns, hold 0.070 ns, electrical violations 23, clock pins over 0.130 ns at the typical corner 0
+.. list-table::
+   :header-rows: 1
 
-and rerouted 13 nets. The spare and reserve checks held after both rounds and
-at the final database (78 clusters, 124.2 um, reserve worst 147.7 um). The
-final database holds 64,177 cells (988,723 um2, 50.7% of the core with the
-macros). The fill stage took 298 s on its GDS.
+   * - run, round
+     - routed reading
+     - nets routed again
+     - time (s)
+   * - work-1.2b, first
+     - setup +0.171, hold -0.045, 34 electrical
+     - 1,321
+     - 2,111
+   * - work-1.2b, second
+     - setup +0.122, hold +0.032, 20 electrical
+     - 36
+     - 1,532
+   * - work-1.2c, first
+     - setup -0.151 (with fill), hold -0.045, 130 electrical
+     - 1,361
+     - 1,504
+   * - work-1.2c, second
+     - setup +0.035 (with fill), hold +0.027, 2 electrical
+     - 48
+     - 1,282
+   * - work-1.2d, third
+     - setup +0.065 (with fill), hold +0.079, 2 electrical
+     - 4
+     - 636
 
-Sign-off on the final layout, in part
--------------------------------------
+Filling and extracting a round's start adds about 11 minutes (stream and
+fill 3, extraction with 1.04 million fill shapes 5). The spare and reserve
+checks held after every round and at each final database (78 clusters,
+124.2 um, reserve worst 147.7 um). Run work-1.2c's final database holds 64,168
+cells (989,835 um2, 50.7% of the core with the macros).
 
-``signoff run --only`` with every group but the bench, coverage, mutants,
-gate-level simulation, RTL match, DRC, LVS, frozen, levels, faults and record
-ran on run work-1.2's final database after the views were committed. It had
-not ended when this record was written. What it had reported::
+Sign-off of the working runs
+----------------------------
 
-   PASS  rebuilt      6 of 6 items passed, 1 s
-   PASS  slack        39 of 39 items passed, 311 s
-   FAIL  electrical   17 of 19 items passed, 307 s
-           fail slew/func/slow_1p08V_125C: 13 pins over; worst place19804/A 1.063 ns (at most 1), ANTENNA_188/A 1.063 ns (at most 1)
-   FAIL  grid         6 of 7 items passed, 396 s
-           fail pins: 8 supply pins are on no net of their kind (global_connect ties cells that were added late): reserve_006_clock_buffer/VDD, ...
-   FAIL  clocks       14 of 16 items passed, 558 s
-           fail port_skew/func/slow_1p08V_125C/clk: 0.89187 ns (at most 0.5), u_capture.field_sync_reg/CLK at 1.822, mean 2.714; 64 of 403 port registers over
-           fail port_skew/func/typ_1p20V_25C/clk: 0.55439 ns (at most 0.5), u_capture.field_sync_reg/CLK at 1.123, mean 1.677; 3 of 403 port registers over
-   PASS  power        4 of 4 items passed, 690 s
+Each whole run ran our own checks on its final database first (four-state
+reset, floorplan, scan shift through all 16 chains, views, and the spare and
+clock reserve checks, each also on its planted faults; all passed), then
+``signoff run --record``.
 
-Lock, size, placement, structure, crossings, equivalence, antenna,
-parasitics, corners, constrained, exceptions, sdc and macros passed too.
-Three misses follow from this release's changes:
+.. list-table::
+   :header-rows: 1
 
-* The reserve buffers' supply pins are unconnected. The tree stage sets them
-  ``dont_touch`` before its ``global_connect``, which then leaves them out.
-  The fix is to connect them first.
-* Port-register skew is 0.89 ns against 0.5 at the slow corner. Without the
-  gates' insertion delay the gated port registers arrive up to a nanosecond
-  after the ungated ones, so R6-1's tree change breaks this bar as it stands.
-  It must keep the port registers balanced, or be undone.
-* Thirteen data pins reach 1.063 ns of slew against 1.0 ns at the slow
-  corner, one of them at an antenna diode.
+   * - figure
+     - work-1.2b
+     - work-1.2c
+     - work-1.2d
+   * - verdict
+     - FAIL: electrical, rebuilt
+     - FAIL: electrical, rebuilt
+     - FAIL: electrical
+   * - setup, func, slow (ns)
+     - +0.119
+     - +0.207
+     - +0.255
+   * - hold, fast (ns)
+     - +0.079
+     - +0.079
+     - +0.081
+   * - data slew, slow
+     - 8 pins at 1.03 ns
+     - 2 pins at 1.005 ns
+     - 2 pins at 1.005 ns
+   * - port-register skew, slow (ns)
+     - 0.354
+     - 0.353
+     - 0.353
+   * - clock-pin slew, typical (ps)
+     - 126
+     - 126
+     - 126
+   * - power, bench workload (mW)
+     - 17.46
+     - 17.46
+     - 17.46
+   * - IR drop (%)
+     - 0.12
+     - 0.12
+     - 0.12
+   * - placed cells
+     - 64,171
+     - 64,168
+     - 64,169
+   * - DRC with the extra rules, filled GDS
+     - pass, ended 2,604 s into the run
+     - pass, 2,193 s
+     - pass, 2261 s
+   * - LVS, filled GDS
+     - pass, 1,341 s
+     - pass, 1,065 s
+     - pass, 1428 s
+   * - rebuilt
+     - fail: committed views were work-1.2's
+     - fail: as work-1.2b
+     - pass: 6 of 6, views committed from this run
+
+Slack in every mode, corner and kind (39 items), clocks, grid (supply pins
+included), antenna, routing, macros, equivalence, crossings, bench, gate-level
+simulation (24 of 24), coverage (99.2% lines, 96.6% branches), mutants (30 of
+30, and 16 of 20 in control: survivors 92, 95, 101 and 103, with 100 set
+aside by rule) and the goals passed in each of the three. DRC ran the kit's
+862 rules, extra rules included, on the GDS with its fill, and no check timed
+out at the configuration's patience of 3, with up to two other runs beside
+it.
 
 What is not done
 ----------------
 
-* No sign-off check finished on release 1.2's final database, GDS or views
-  before this record. The committed views are run work-1.2's, and sign-off's
-  rebuilt check has not compared them yet.
-* The density and the timing with fill were measured on the routed database
-  before the ECO rounds, not on the final one. Timing with fill goes negative
-  at its bound, and no margin has been recovered for it.
-* DRC and LVS on the filled GDS, and their time against the configuration's
-  patience, have not run on release 1.2's layout.
-* The whole run from an empty ``build/``, its record, and the two clean
-  checkouts with ``signoff run --release`` have not run.
-* ``make fill-timing`` ran only as its steps by hand on the routed database,
-  and ``scripts/fill_shapes.py`` and ``scripts/fill_timing.tcl`` have not yet
-  been seen to fail on a bad input.
+* No run of release 1.2 has passed sign-off whole from an empty ``build/``.
+  Runs work-1.2c and work-1.2d reused the stages of the run before them whose
+  inputs were equal, and the two clean checkouts with ``signoff run
+  --release`` have not run.
+* Two data pins stay at 1.005 ns of slew against 1.0 (``_152006_/Y``, an ``a22oi_1`` driving 0.08 pF over 241 um, and ``_152008_/C``). The third round read them (1.03 ns on its start's filled extraction) and its ``repair_design`` reported both nets repaired with nothing resized or added: on the routed database it has no estimated parasitics and falls back to wire-load models (EST-0027), so the rounds' data-slew repair never sees the extracted wire. Setup and hold repair in the same rounds do read the extraction. The mend still to write is a scripted step that sizes up each driver whose pin is over the bar on the extraction, before legalization
+* The fill is not frozen. The timing bound with fill is positive in run
+  work-1.2d (+0.047 ns of setup, +0.046 ns of hold), but the slew fix above
+  still has to change a few cells and wires, and the fill must then be drawn
+  and bounded again.
+* ``make fill-timing`` and ``make density`` are not in the whole run; they ran
+  beside it. ``scripts/fill_shapes.py`` failed on a GDS without fill ("holds
+  no metal fill") and ``scripts/fill_timing.tcl`` on a missing SPEF, as they
+  must.
+
+Run work-1.2 (tree without the gates' insertion delay)
+------------------------------------------------------
+
+Run work-1.2 (commits 7d5d5e9 and 26c56dd) built the flow of this release
+with ``-no_insertion_delay`` on the tree. Its routed database read +0.129 ns
+of setup before its ECO rounds, its fill bound on the routed database read
+-0.079 ns, and a partial sign-off run on its final layout failed
+port-register skew (0.89 ns against 0.5), the reserve buffers' supply pins
+(connected after they were kept from repair) and 13 data pins at 1.063 ns of
+slew. Its detailed routing took 91 minutes on a loaded machine. Its full
+record is this file at commit db6ad4d.

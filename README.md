@@ -14,7 +14,8 @@ our own Yosys and OpenROAD Tcl flow driven by make.
 ## Status
 
 Release 1.1 (commit fb4ecfb) is the signed-off release. Release 1.2, the
-tape-out base, is in progress and **not signed off**: see "Release 1.2" below.
+tape-out base, is in progress and **not signed off**: see "Release 1.2, in
+progress" below.
 
 ### Release 1.1
 
@@ -128,54 +129,65 @@ how the tree was chosen, and `runs/clock_gating.rst` which banks were gated.
 ### Release 1.2, in progress
 
 Release 1.2 is to be the tape-out base, with release 1.1's RTL and every
-figure of 1.1 held. What is built so far (`runs/release_1_2.rst`):
+figure of 1.1 held. Its latest working run *work-1.2d* (commit 690aa21 for the flow;
+`runs/release_1_2.rst`) gave `SIGNOFF FAIL lambro_ce (not signed off): 29 passed; failed: electrical; not applicable: frozen, levels, faults, record`: every check but one passed, DRC with the
+kit's extra rules and LVS on the filled GDS included, and two data pins
+stay at 1.005 ns of slew against 1.0 ns. That run reused the stages of runs
+work-1.2b and work-1.2c whose inputs were equal; no run has yet passed whole
+from an empty `build/`, and the two clean checkouts and `signoff run
+--release` have not run, so release 1.1 stays the signed-off release.
+
+| target | limit | measured | run |
+|---|---|---|---|
+| power on the bench's workload, typical corner | at most 28.0 mW (goal) | 17.46 mW | work-1.2d |
+| setup slack, `clk` 8.695 ns, slow corner, func | >= 0 | +0.255 ns | work-1.2d |
+| hold slack, fast corner | >= 0 | +0.081 ns | work-1.2d |
+| timing bound with fill, func, slow (setup) and fast (hold) | >= 0 | +0.047 ns setup, +0.046 ns hold (`make fill-timing`) | work-1.2d |
+| data transitions, slow corner | 1.0 ns | **2 pins at 1.005 ns** (one net) | work-1.2d |
+| port-register skew, `clk`, slow corner | 500 ps | 353 ps | work-1.2d |
+| clock-pin slew, typical corner | 150 ps | 126 ps | work-1.2d |
+| static IR drop per rail | at most 3% | 0.12% | work-1.2d |
+| placed cells, spares included | about 64,000 | 64,169 | work-1.2d |
+| utilization over the L, spares included | 52% | 50.7% of the core (flow report) | work-1.2d |
+| density over the L and in every window of the block (kit's deck) | minimums and maximums | all layers pass; Metal2 36.6% and Metal3 37.3% against 35% | work-1.2d |
+| DRC with the extra rules, filled GDS; LVS | 0; clean | 0 markers, 862 rules; clean (ended 2,261 and 1,428 s into the sign-off run) | work-1.2d |
+| views: LEF, Liberty of func and shift at slow and fast, spare list | rebuilt equal to the committed | pass: 6 of 6, views committed from this run | work-1.2d |
+| spare clusters, and a free clock load within 150 um of each | about 1%, every row point within about 150 um | 78 clusters, 1.2%, 124.2 um (272 um in the macros' row pockets); 4 reserve buffers | work-1.2d |
+
+What release 1.2 adds, and why:
 
 - Spare clusters (two NAND, two NOR, two inverters, a buffer, a multiplexer,
   an and-or-invert and a plain reset flop, inputs tied low, outputs open) on
   a 180 um grid after global placement, fixed once legal, and a net of the
   `clk` tree with a load to spare within 150 um of each spare flop, given by
   a reserve buffer where the tree has none. The flow checks both at every
-  later stage. `views/lambro_ce_spares.tsv` lists them.
+  later stage, supply pins included. `views/lambro_ce_spares.tsv` lists them.
 - Decap cells in the rows before detailed routing, for the Activ density.
 - The block's own fill over the L (`flow/fill.py`), drawn into the GDS after
   streaming, and `make density`, the kit's density deck on a copy that
-  carries the L as its boundary. On run work-1.2's routed layout, with its
-  decaps, every layer that the block owns meets the kit's minimums over the
-  L and in every window of the block: Activ 39.8%, Metal2 36.7% and Metal3
-  37.2% (the least margins), the other metals 42.5 to 45.6%, TopMetal1 35.8%
-  (`runs/release_1_2.rst`, `runs/fill_density.rst`). The kit's deck gave no
-  global marker, but flags eight windows that cross the notch's edge, whose
-  densities over the L that it prints (34 to 40%) pass, so `make density`
-  fails there.
-- `make fill-timing`, late paths with the metal fill extracted as grounded
-  metal and early paths without it, in both modes at both corners. On run
-  work-1.2's routed layout, before its ECO rounds, the fill raised the net
-  capacitance by 11.7%, and at that bound setup fell from +0.129 to
-  -0.079 ns at the slow corner and hold by 45 to 142 ps, to -0.116 ns. The
-  fill is therefore **not frozen**: margin must be recovered first, most
-  likely by keeping fill further from the clock wires.
+  carries the L as its boundary.
+- Timing with the fill: sign-off's extraction does not see the fill, so
+  `make fill-timing` bounds it, with the metal fill extracted as grounded
+  metal on late paths and without it on early paths. On the routed layout the
+  fill slowed long data wires by about 6% and the bound read -0.229 ns where
+  the plain extraction read +0.171 ns; with release 1.1's ECO rounds the
+  final layout's bound read -0.216 ns (run work-1.2b). The ECO rounds now
+  repair setup on an extraction of their start with its fill, to 0.1 ns.
 - Slow and fast Liberty models of the scan shift mode beside the functional
   ones (`views/lambro_ce_shift_slow.lib`, `_fast.lib`), checked by the views
   check and compared by sign-off's rebuilt check.
-- A tree built without the gates' insertion delay (R6-1): at the tree stage
-  about 155 fewer delay buffers, the median register clock 1.2 ns earlier,
-  and setup after repair +0.073 ns against +0.046 ns with 1.1's settings
-  (`runs/clock_tree.rst`). Run work-1.2's routed database read +0.129 ns of
-  setup and -0.052 ns of hold before its first ECO round, and +0.124 ns and
-  +0.070 ns after it, on the flow's own extraction.
+- R6-1: a tree built without the gates' insertion delay gained setup at the
+  tree stage (+0.073 against +0.046 ns) but put the gated port registers up
+  to 0.9 ns after the ungated ones, against the port-register skew bar of
+  0.5 ns, so it was undone; the tree is release 1.1's (skew 0.354 ns in run
+  work-1.2b).
+- The ECO rounds add no buffer smaller than `sg13g2_buf_2`, repair data
+  slews 10% under the bar, and a third round mends what the second leaves
+  over a bar: runs work-1.2b and work-1.2c each failed sign-off on a few data
+  pins at 1.005 to 1.03 ns of slew on nets that the last round had rerouted.
+- The reserve clock buffers' supplies are connected before they are kept
+  from repair, and the flow's reserve check fails on any open supply pin.
 
-Run work-1.2 reached the final database (64,177 cells), the filled GDS and
-the views, which are committed; the views check, the floorplan check and the
-scan shift check passed, and the views check failed on its planted faults. A
-partial sign-off run on it passed slack in every mode and corner, rebuilt,
-power, equivalence and crossings, and failed three items that this release's
-changes caused: port-register skew 0.89 ns against 0.5 (the tree change of
-R6-1), the reserve clock buffers' supply pins left unconnected, and 13 data
-pins at 1.063 ns of slew against 1.0 (`runs/release_1_2.rst`). Not yet run on release 1.2's final layout: any sign-off check,
-the density and timing with fill (measured only on its routed database), DRC
-and LVS with fill and their time against the configuration's patience, the
-whole run from an empty `build/` with its record, and the two clean
-checkouts.
 
 ## Open items and known weaknesses
 
@@ -197,18 +209,25 @@ Nothing is on the pending list, and `signoff/pending` does not exist. What remai
   (`runs/clock_gating.rst`).
 - Release 1.1 has no metal or Activ fill. The kit's density rules, which
   sign-off's DRC does not run, give 82 markers on release-1.1-c's GDS
-  (`make kit-decks`), every one a minimum: global Metal1 20.7%, Metal2 to
-  Metal5 7.4 to 12.6%, Activ 26.7% against 35%, and most 800 um windows under
-  25% (`runs/kit_decks.rst`). The fill of release 1.2 has been measured on
-  run work-1.2's routed layout before its ECO rounds, not on a final one. The
-  kit's deck also flags 14 windows that
-  cross the notch's edge although the density that it prints for each, over
-  the part in the L, passes.
+  (`make kit-decks`), every one a minimum (`runs/kit_decks.rst`). Release
+  1.2's fill meets every minimum over the L and in every window of the block
+  (run work-1.2c). The kit's deck still selects 8 windows that cross the
+  notch's edge, because it counts the notch as empty area; `make density`
+  judges them by the density over the L that the deck itself prints (34.0 to
+  39.8% against 25%), and the chip must check those windows with its own
+  layout in the notch.
+- The timing bound with fill (late paths with the metal fill, early paths
+  without) is positive in run work-1.2d, +0.047 ns of setup and +0.046 ns of
+  hold, after -0.216 ns in run work-1.2b, whose ECO rounds did not see the
+  fill. The fill is not frozen until the release is signed off.
 - In release 1.2's flow the 20 um row pockets between the core edge and the
   macros' keep-outs lie up to 272 um from a spare flop, and three of the four
-  clock reserve buffers hang on a gated net. Detailed routing with the decaps
-  took 91 minutes against 35 for release 1.1, on a loaded machine; the cause
-  was not separated. The fill's metal squares sit 0.42 um from the wires.
+  clock reserve buffers hang on a gated net. The fill's metal squares sit
+  0.42 um from every wire, clock wires included (a 1.5 um keep-out around the
+  clock wires gained 33 ps and left Metal2 at 35.1%, so it was not kept).
+- Run work-1.2c failed sign-off on two data pins at 1.005 ns of slew against
+  1.0, on a net that its second ECO round rerouted; a third round was added
+  to the flow for them (run work-1.2d): it read them and changed nothing, because its data-slew repair times routed nets on wire-load models (EST-0027), so the two pins stay at 1.005 ns in run work-1.2d and a driver-sizing step is still to be written.
 - A stricter copy of the kit's antenna deck, which counts a diffusion only on
   the layers that already join it, finds four gates inside three SRAM macros
   (`u_corr_buf0`, `u_history`, `u_matrix_store`) at cumulative ratios of 201.7
@@ -219,7 +238,7 @@ Nothing is on the pending list, and `signoff/pending` does not exist. What remai
   text, which is not on this machine.
 - Release 1.1's timing models cover the functional mode only; for scan
   timing the chip times the block flat from the netlist, SPEF and shift SDC.
-  Release 1.2 adds shift models, not yet built on its layout. Neither
+  Release 1.2 adds shift models, committed from run work-1.2d with the functional ones, and checked by sign-off's rebuilt check. Neither
   sign-off mode times a change of `scan_en` or `scan_mode`; only the flow
   bounds them.
 - The ECO legalizer's overlap with locked cells was worked round (a second,
@@ -257,7 +276,7 @@ Other targets, all under `build/lambro_ce/` with one checkpoint per stage:
 | target | builds or runs |
 |---|---|
 | `make place`, `make cts`, `make route` | the flow to that stage |
-| `make finish` | two ECO rounds on the routed database, fill cells, final database and the filled GDS |
+| `make finish` | three ECO rounds on the routed database, each timing setup on its start's extraction with the fill, fill cells, final database and the filled GDS |
 | `make views` | filled GDS, LEF abstract, Liberty of both modes at the slow and fast corners, spare list, netlist, SPEF at three corners, SDC by mode |
 | `make update-views` | checks the built views and copies the LEF, Liberty files and spare list into `views/` |
 | `make check-views`, `make check-views-fault` | the views check, and its planted faults |
@@ -275,7 +294,7 @@ Other targets, all under `build/lambro_ce/` with one checkpoint per stage:
 | `make density` | the kit's density rules over the L, each marker given to the block or the chip; fails on a marker of the block |
 | `make fill-timing` | setup and hold of both modes at both corners with the metal fill on late paths, and without fill |
 
-From an empty `build/`, the whole `make signoff` took 92 minutes on 8 threads with the two release runs side by side; alone, the flow to GDS took about 50 minutes and the sign-off run 37 (run work-1.1).
+From an empty `build/`, release 1.2's flow with two ECO rounds took 2 hours to its views on 8 threads and the sign-off run 52 minutes, with other runs beside it from the first ECO round on (run work-1.2b); a round with its fill extraction takes 20 to 35 minutes. Release 1.1's whole `make signoff` took 92 minutes with the two release runs side by side (run work-1.1).
 
 ## Documents
 
