@@ -123,6 +123,105 @@ strengthen_sram_inputs 0
 # CLOCK PIN SLEW
 repair_clock_pin_slew $clock_slew_limit $result {} 1
 
+# SLOW DATA PINS
+# repair_design on a routed database has no estimated parasitics and falls back to wire-load models
+# (EST-0027), so it leaves a net that is slow only on its extracted wires as it is: in run work-1.2d
+# an sg13g2_a22oi_1 drove 0.08 pF over 241 um to 1.005 ns of slew at sign-off through three rounds.
+# Here, on the slow corner's extraction with fill, the driver of each net with a pin over the data
+# slew bar less the rounds' margin is sized up one drive strength of its own function, again until no
+# pin is over or no larger size is left; a driver with no larger size gets a buffer beside it that
+# takes all its loads. The bar is the constraints' transition limit, as the timer reads it.
+proc slow_pins {limit} {
+  set scene [list [sta::find_scene slow]]
+  set over {}
+  foreach pin [get_pins */*] {
+    set vertices [$pin vertices]
+    if {![llength $vertices]} {
+      continue
+    }
+    set vertex [lindex $vertices 0]
+    if {max([$vertex slew_scenes_string rise $scene max 0 6], [$vertex slew_scenes_string fall $scene max 0 6]) > $limit} {
+      lappend over $pin
+    }
+  }
+  return $over
+}
+
+# The next drive strength of a cell's own function: the same name with the next larger size suffix
+# that the rounds may use.
+proc next_drive_strength {master} {
+  if {![regexp {^(.+)_([0-9]+)$} $master -> base size]} {
+    return ""
+  }
+  set best ""
+  set best_size 0
+  foreach lib [[ord::get_db] getLibs] {
+    foreach candidate [$lib getMasters] {
+      set name [$candidate getName]
+      if {[regexp "^[string map {. \\.} $base]_(\[0-9\]+)\$" $name -> candidate_size] && $candidate_size > $size
+          && [lsearch -exact $::eco_dont_use $name] < 0 && ($best eq "" || $candidate_size < $best_size)} {
+        set best $name
+        set best_size $candidate_size
+      }
+    }
+  }
+  return $best
+}
+
+proc repair_slow_data_pins {limit} {
+  set sized 0
+  set buffered 0
+  set left {}
+  while {1} {
+    set drivers [dict create]
+    set lone [dict create]
+    foreach pin [slow_pins $limit] {
+      set net [[sta::sta_to_db_pin $pin] getNet]
+      set driver [net_driver $net]
+      if {$driver eq "" || ![string match "*dbITerm*" $driver] || [[$driver getInst] isDoNotTouch]} {
+        dict set lone [$net getName] ""
+        continue
+      }
+      set larger [next_drive_strength [[[$driver getInst] getMaster] getName]]
+      if {$larger ne ""} {
+        dict set drivers [$driver getInst] $larger
+      } else {
+        dict set lone [$net getName] $driver
+      }
+    }
+    if {![dict size $drivers]} {
+      break
+    }
+    dict for {inst master} $drivers {
+      puts "slow data pin: [$inst getName] [[$inst getMaster] getName] -> $master"
+      $inst swapMaster [[ord::get_db] findMaster $master]
+      incr sized
+    }
+  }
+  dict for {name driver} $lone {
+    if {$driver eq ""} {
+      lappend left $name
+      continue
+    }
+    set loads {}
+    foreach iterm [[$driver getNet] getITerms] {
+      if {$iterm ne $driver && [$iterm isInputSignal]} {
+        lappend loads [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      }
+    }
+    lassign [[$driver getInst] getLocation] x y
+    puts "slow data pin: [[$driver getInst] getName] [[[$driver getInst] getMaster] getName] has no larger size, a buffer takes its [llength $loads] loads"
+    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $loads \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name slew_buffer_${::result}_$buffered -net_name slew_net_${::result}_$buffered
+    incr buffered
+  }
+  puts "data pins over $limit ns at the slow corner: $sized drivers sized up, $buffered given a buffer,\
+    [llength $left] nets driven by a port or a fixed cell left as they are[expr {[llength $left] ? ": [join $left {, }]" : ""}]"
+}
+set eco_dont_use [concat $dont_use_cells sg13g2_buf_1]
+repair_slow_data_pins [expr {[sta::max_slew_check_limit] * (1.0 - $eco_slew_margin / 100.0)}]
+
 repair_design -slew_margin $eco_slew_margin
 repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin
