@@ -645,6 +645,13 @@ an eighth of a cycle, and stays well inside the range over which the cell
 library characterizes input transitions (up to 2.5 ns). The library's own
 limit of 2.5 ns would let an edge take over a quarter of the period.
 
+The routed ECO rounds hold data transitions 10% under the limit, at 0.9 ns,
+on the slow corner's extraction of their start with its metal fill: the
+driver of each net with a pin over 0.9 ns is sized up one drive strength of
+its own function until no pin is over, and a driver with no larger size gets
+a ``buf_4`` beside it that takes its loads. The 10% covers the rounds' own
+new wires, which they time without extraction.
+
 Every clock pin must have at most 150 ps of slew at the typical corner. The
 clock-tree stage sizes up a leaf driver wherever a pin exceeds 120 ps on
 placement parasitics, and the routed ECO wherever one exceeds 130 ps on

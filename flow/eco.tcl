@@ -127,24 +127,57 @@ repair_clock_pin_slew $clock_slew_limit $result {} 1
 # repair_design on a routed database has no estimated parasitics and falls back to wire-load models
 # (EST-0027), so it leaves a net that is slow only on its extracted wires as it is: in run work-1.2d
 # an sg13g2_a22oi_1 drove 0.08 pF over 241 um to 1.005 ns of slew at sign-off through three rounds.
-# Here, on the slow corner's extraction with fill, the driver of each net with a pin over the data
-# slew bar less the rounds' margin is sized up one drive strength of its own function, again until no
-# pin is over or no larger size is left; a driver with no larger size gets a buffer beside it that
-# takes all its loads. The bar is the constraints' transition limit, as the timer reads it.
-proc slow_pins {limit} {
-  set scene [list [sta::find_scene slow]]
-  set over {}
-  foreach pin [get_pins */*] {
-    set vertices [$pin vertices]
-    if {![llength $vertices]} {
-      continue
+# Here, on the slow corner's extraction with fill, the driver of each net with a pin within the rounds'
+# margin of its own slew limit is sized up one drive strength of its own function, again until no pin
+# is within it or no larger size is left; a driver with no larger size gets a buffer beside it that
+# takes all its loads. Each pin's limit is the timer's: the constraints' 1.0 ns, or the SRAM inputs'
+# own 0.595 ns. The pins come from the timer's slew report, read in order of slack until the slack
+# reaches the margin of the largest limit; a line of it that is not understood stops the round.
+proc slow_nets {fraction} {
+  set count 1000
+  while {1} {
+    set file $::build/reports/${::result}.slew_pins.txt
+    report_check_types -max_slew -max_count $count -digits 4 > $file
+    set channel [open $file]
+    set report [read $channel]
+    close $channel
+    set nets [dict create]
+    set lines 0
+    set last_slack ""
+    foreach line [split $report \n] {
+      if {[regexp {^\s*$|^max slew$|^Pin\s+Limit\s+Slew\s+Slack$|^-+$} $line]} {
+        continue
+      }
+      if {![regexp {^(\S+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+) \((MET|VIOLATED)\)$} $line -> name limit slew slack]} {
+        error "$file: line not understood: $line"
+      }
+      if {$limit > 1.0} {
+        error "$file: $name has a slew limit of $limit ns, above the constraints' 1.0 ns"
+      }
+      incr lines
+      set last_slack $slack
+      if {$slack < $limit * $fraction} {
+        if {[string first / $name] >= 0} {
+          set pin [sta::find_pin $name]
+          set net [expr {$pin eq "NULL" || $pin eq "" ? "NULL" : [[sta::sta_to_db_pin $pin] getNet]}]
+        } else {
+          set bterm [$::block findBTerm $name]
+          set net [expr {$bterm eq "NULL" ? "NULL" : [$bterm getNet]}]
+        }
+        if {$net eq "NULL"} {
+          error "$file: no net found for $name"
+        }
+        dict set nets $net $name
+      }
     }
-    set vertex [lindex $vertices 0]
-    if {max([$vertex slew_scenes_string rise $scene max 0 6], [$vertex slew_scenes_string fall $scene max 0 6]) > $limit} {
-      lappend over $pin
+    if {!$lines} {
+      error "$file holds no pin"
     }
+    if {$lines < $count || $last_slack >= $fraction} {
+      return $nets
+    }
+    set count [expr {$count * 4}]
   }
-  return $over
 }
 
 # The next drive strength of a cell's own function: the same name with the next larger size suffix
@@ -168,15 +201,14 @@ proc next_drive_strength {master} {
   return $best
 }
 
-proc repair_slow_data_pins {limit} {
+proc repair_slow_data_pins {fraction} {
   set sized 0
   set buffered 0
   set left {}
   while {1} {
     set drivers [dict create]
     set lone [dict create]
-    foreach pin [slow_pins $limit] {
-      set net [[sta::sta_to_db_pin $pin] getNet]
+    dict for {net pin_name} [slow_nets $fraction] {
       set driver [net_driver $net]
       if {$driver eq "" || ![string match "*dbITerm*" $driver] || [[$driver getInst] isDoNotTouch]} {
         dict set lone [$net getName] ""
@@ -216,11 +248,11 @@ proc repair_slow_data_pins {limit} {
       -buffer_name slew_buffer_${::result}_$buffered -net_name slew_net_${::result}_$buffered
     incr buffered
   }
-  puts "data pins over $limit ns at the slow corner: $sized drivers sized up, $buffered given a buffer,\
+  puts "data pins within [expr {round($fraction * 100)}]% of their slew limit at the slow corner: $sized drivers sized up, $buffered given a buffer,\
     [llength $left] nets driven by a port or a fixed cell left as they are[expr {[llength $left] ? ": [join $left {, }]" : ""}]"
 }
 set eco_dont_use [concat $dont_use_cells sg13g2_buf_1]
-repair_slow_data_pins [expr {[sta::max_slew_check_limit] * (1.0 - $eco_slew_margin / 100.0)}]
+repair_slow_data_pins [expr {$eco_slew_margin / 100.0}]
 
 repair_design -slew_margin $eco_slew_margin
 repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100
