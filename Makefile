@@ -128,4 +128,5 @@ ci:
 	$(MAKE) check-floorplan-fault CHECK_STAGE=5_1_place_global
 	$(MAKE) check-scan CHECK_STAGE=5_1_place_global
 	$(MAKE) check-scan-fault CHECK_STAGE=5_1_place_global
-	@echo "ci: 10 passed, 0 failed"
+	$(MAKE) check-slew-report-fault
+	@echo "ci: 11 passed, 0 failed"

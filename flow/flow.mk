@@ -192,7 +192,7 @@ COMMITTED_VIEWS := lambro_ce.lef lambro_ce_slow.lib lambro_ce_fast.lib lambro_ce
 VIEW_FILES := $(addprefix $(VIEWS)/,$(COMMITTED_VIEWS)) $(VIEWS)/lambro_ce.v \
   $(VIEWS)/lambro_ce_slow.spef $(VIEWS)/lambro_ce_fast.spef $(VIEWS)/lambro_ce_func.sdc $(VIEWS)/lambro_ce_shift.sdc
 
-.PHONY: update-views check-views check-views-fault port-register-clocks
+.PHONY: update-views check-views check-views-fault port-register-clocks check-slew-report-fault
 
 views: $(VIEW_FILES) $(BUILD)/final.gds
 
@@ -304,3 +304,12 @@ clean-flow:
 	rm -rf $(BUILD)
 
 FORCE:
+
+# SLEW REPORT READER
+# The ECO rounds' reader of the timer's slew report must stop on a row that it cannot read.
+check-slew-report-fault:
+	@mkdir -p $(BUILD)/slew_report_fault
+	BUILD_DIR=$(BUILD)/slew_report_fault $(OPENROAD) tests/cases/slew_report_fault/plant.tcl \
+	  > $(BUILD)/slew_report_fault/check.log 2>&1 || { cat $(BUILD)/slew_report_fault/check.log; exit 1; }
+	@grep -e "stopped: .*line not understood: _2_/Y" $(BUILD)/slew_report_fault/check.log
+	@echo "the slew report reader failed on the planted row, as it must"
