@@ -110,6 +110,14 @@ over the stretch given below.
 The symbol interface is meant to abut the sync detector on the west, and the
 tap link to face the equalizer on the east.
 
+The LEF gives no antenna figures for the pins. Each input pin that the block
+reads drives the gate of one cell inside it (a buffer or a hold delay cell),
+and most have no diode beside them, so a long wire of the chip's on a lower
+metal into such a pin can break the kit's antenna rule. The chip's router
+does not see that gate; the kit's antenna deck on the chip's flat GDS does.
+Keep the wires into the block's inputs short on Metal2 and Metal3, or put a
+diode on them at the chip's side.
+
 Power
 -----
 

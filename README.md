@@ -234,6 +234,14 @@ Nothing is on the pending list, and `signoff/pending` does not exist. What remai
   to 208.7 against 200. Sign-off's antenna check passes; we have not traced
   the four nets or repaired them. Sign-off's DRC treats the macros as black
   boxes.
+- The LEF abstract carries no antenna figures (no `ANTENNAGATEAREA` on the
+  input pins, no `ANTENNADIFFAREA` on the outputs), so the chip's router
+  cannot count the gates behind the block's pins. Read on run work-1.2d's
+  final database: each of the 219 read inputs drives one cell (a buffer or a
+  hold delay cell), and only 22 of them have an antenna diode beside it. The
+  chip's antenna check on its flat GDS sees those gates; a repair at the
+  chip's top does not. Diodes at the inputs before global routing, and the
+  figures in the LEF, are not done.
 - The bench's reference-sequence constants were not compared with the ATSC
   text, which is not on this machine.
 - Release 1.1's timing models cover the functional mode only; for scan
@@ -265,7 +273,8 @@ lock,design,bench,coverage,mutants`, the four-state reset check, the flow
 through global placement, the synthesis repeat check (a second copy of the
 checkout at a longer path must give the same netlist byte for byte),
 `signoff run --early` on the placed database, the floorplan check and the scan
-shift check, each check also on its planted fault. It took 19.2 minutes in a
+shift check, each check also on its planted fault, and the planted fault of
+the ECO rounds' slew report reader (`make check-slew-report-fault`). It took 19.2 minutes in a
 clean clone of commit 5f4acf9 with an empty HOME, on the replaced machine,
 while run release-1.1-c was building beside it, and 21.0 minutes at 773be97
 beside the release sign-off run (11.6 minutes at fb4ecfb on the earlier
