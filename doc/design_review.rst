@@ -233,7 +233,8 @@ release 1.1.
        data paths slowed about 6%; the ECO rounds now repair setup on an
        extraction of their start with its fill, to 0.1 ns.
      - the timing-with-fill tables of ``runs/release_1_2.rst``, runs
-       work-1.2b and work-1.2c
+       work-1.2b and work-1.2c, and the release's final layout (run
+       release-1.2-a: +0.042 ns of setup, +0.046 ns of hold at the bound)
    * - DR-20
      - Unclocked spare scan flops stop the scan tracing, and a spare flop
        clocked from a full leaf breaks the fanout limit.
@@ -253,7 +254,9 @@ release 1.1.
      - run work-1.2b's DRC item with the filled GDS: the extra rules ran
        (862 KLayout rules, no marker) and ended 43 minutes into a sign-off
        run with other runs beside it, with no time-out at the configuration's
-       patience of 3; LVS ended 22 minutes in (``runs/release_1_2.rst``)
+       patience of 3; LVS ended 22 minutes in. On the release's GDS (run
+       release-1.2-a) DRC ended 2,546 s and LVS 859 s into the run
+       (``runs/release_1_2.rst``)
    * - DR-22
      - The plan read the four macro input nets of the strict antenna reading
        as per-layer violations.

@@ -179,8 +179,8 @@ vias raises the block's drop above the figure that was signed off. The chip's
 own grid has what is left of the 3%.
 
 On the bench's workload at the typical corner with extracted parasitics the
-block takes 17.4 mW (run work-1.1), of which 7.2 mW is its clock network and
-8.6 mW its registers. Most of the block's registers are behind clock gates
+block takes 17.5 mW (run release-1.2-a), of which 7.2 mW is its clock network
+and 8.6 mW its registers. Most of the block's registers are behind clock gates
 that open only while their unit works, so the figure holds for that workload's
 mix of activity and idle cycles.
 
@@ -199,9 +199,11 @@ derates cancel. The skew is the spread of that delay over the registers of one
 interface. ``scripts/port_register_clocks.tcl`` (``make
 port-register-clocks``) measures both on the final database with the views'
 extracted parasitics at each corner. The figures below are from the final
-database of release 1.1's run work-1.1, commit 1a8b1ed. The clock gates of
-release 1.1 deepened the tree, so insertion on ``clk`` is about 1.3 ns longer
-than in release 1.0.1 (2.47 to 2.72 ns at the slow corner):
+database of release 1.2's run release-1.2-b, commit 4de906f, whose build is
+equal byte for byte to that of run release-1.2-a. The clock gates of release
+1.1 deepened the tree, so insertion on ``clk`` is about 1.3 ns longer than in
+release 1.0.1 (2.47 to 2.72 ns at the slow corner); release 1.2 keeps 1.1's
+tree:
 
 .. list-table::
    :header-rows: 1
@@ -218,130 +220,130 @@ than in release 1.0.1 (2.47 to 2.72 ns at the slow corner):
      - ``sym_*``
      - slow
      - 16
-     - 3.585
-     - 3.599
-     - 3.667
-     - 0.081
+     - 3.579
+     - 3.596
+     - 3.673
+     - 0.094
    * - ``clk``
      - ``sym_*``
      - fast
      - 16
-     - 1.494
-     - 1.499
-     - 1.526
-     - 0.033
+     - 1.491
+     - 1.498
+     - 1.529
+     - 0.037
    * - ``clk``
      - ``tap_*``
      - slow
      - 156
-     - 3.599
-     - 3.865
-     - 4.059
-     - 0.460
+     - 3.624
+     - 3.878
+     - 4.113
+     - 0.490
    * - ``clk``
      - ``tap_*``
      - fast
      - 156
+     - 1.506
+     - 1.613
+     - 1.690
+     - 0.184
+   * - ``clk``
+     - ``bist_*``
+     - slow
+     - 208
+     - 3.590
+     - 3.920
+     - 4.105
+     - 0.515
+   * - ``clk``
+     - ``bist_*``
+     - fast
+     - 208
      - 1.496
-     - 1.608
-     - 1.672
-     - 0.176
+     - 1.645
+     - 1.694
+     - 0.198
    * - ``clk``
-     - ``bist_*``
+     - ``scan_*`` (chains 0 to 14)
      - slow
-     - 208
-     - 3.558
-     - 3.919
-     - 4.135
-     - 0.577
+     - 15
+     - 3.555
+     - 3.876
+     - 4.176
+     - 0.621
    * - ``clk``
-     - ``bist_*``
+     - ``scan_*`` (chains 0 to 14)
      - fast
-     - 208
+     - 15
      - 1.485
-     - 1.640
-     - 1.703
-     - 0.218
-   * - ``clk``
-     - ``scan_*`` (chains 0 to 14)
-     - slow
-     - 15
-     - 3.533
-     - 3.868
-     - 4.173
-     - 0.640
-   * - ``clk``
-     - ``scan_*`` (chains 0 to 14)
-     - fast
-     - 15
-     - 1.476
-     - 1.603
-     - 1.715
-     - 0.239
+     - 1.607
+     - 1.711
+     - 0.225
    * - ``clk``
      - all port registers
      - slow
      - 392
-     - 3.533
-     - 3.882
-     - 4.173
-     - 0.640
+     - 3.555
+     - 3.888
+     - 4.176
+     - 0.621
    * - ``clk``
      - all port registers
      - fast
      - 392
-     - 1.476
-     - 1.620
-     - 1.715
-     - 0.239
+     - 1.485
+     - 1.625
+     - 1.711
+     - 0.225
    * - ``apb_clk``
      - ``apb_*``
      - slow
      - 96
-     - 0.474
-     - 0.485
-     - 0.496
+     - 0.472
+     - 0.482
+     - 0.493
      - 0.021
    * - ``apb_clk``
      - ``apb_*``
      - fast
      - 96
-     - 0.196
-     - 0.199
-     - 0.204
-     - 0.008
+     - 0.194
+     - 0.198
+     - 0.203
+     - 0.009
    * - ``apb_clk``
      - ``scan_*`` (chain 15)
      - slow
      - 1
-     - 0.493
-     - 0.493
-     - 0.493
+     - 0.491
+     - 0.491
+     - 0.491
      - 0.000
    * - ``apb_clk``
      - ``scan_*`` (chain 15)
      - fast
      - 1
-     - 0.202
-     - 0.202
-     - 0.202
+     - 0.201
+     - 0.201
+     - 0.201
      - 0.000
    * - ``apb_clk``
      - all port registers
      - slow
      - 96
-     - 0.474
-     - 0.485
-     - 0.496
+     - 0.472
+     - 0.482
+     - 0.493
      - 0.021
    * - ``apb_clk``
      - all port registers
      - fast
      - 96
-     - 0.196
-     - 0.199
-     - 0.204
-     - 0.008
+     - 0.194
+     - 0.198
+     - 0.203
+     - 0.009
 
 The Liberty models carry the whole tree's insertion delay on ``clk`` and
 ``apb_clk`` as their clock tree path arcs, and fold it into every setup, hold

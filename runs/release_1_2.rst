@@ -1,5 +1,5 @@
-Release 1.2 (in progress)
-=========================
+Release 1.2
+===========
 
 Release 1.2 makes the block's base layers final for tape-out: spare cells for
 a later fix in metal alone, decap cells and the block's own fill for the
@@ -31,6 +31,15 @@ Changes
   fast and typical ones, data slews 10% under the bar, and add no buffer
   smaller than ``sg13g2_buf_2``. A third round mends what the second leaves
   over a bar.
+* Before their data-slew repair, the rounds read the timer's slew report on
+  that slow-corner extraction, with each pin's own limit (the constraints'
+  1.0 ns, the SRAM inputs' 0.595 ns), and size up the driver of each net with
+  a pin within 10% of its limit, one drive strength of its own function at a
+  time; a driver with no larger size gets a ``buf_4`` beside it that takes its
+  loads. ``repair_design`` alone could not do it: on the routed database it
+  has no estimated parasitics and falls back to wire-load models (EST-0027).
+  ``make check-slew-report-fault`` gives the reader a report row without a
+  slew figure, and the reader stopped on it.
 * The tree is built as in release 1.1, with the gates' insertion delay
   counted (``clock_tree.rst``).
 * Slow and fast Liberty models of the shift mode, beside the functional ones,
@@ -85,6 +94,36 @@ Runs
      - 690aa21, working checkout (8 characters), stages up to the second
        ECO round taken from work-1.2c's build
      - A third ECO round, then ``make signoff --record``: our own checks passed, and sign-off gave ``SIGNOFF FAIL: 29 passed; failed: electrical; not applicable: frozen, levels, faults, record``. Only the two data pins of work-1.2c, at 1.005 ns of slew, failed; rebuilt passed with the views committed from this run, and the timing bound with fill read +0.047 ns, positive at every endpoint.
+   * - ``eco-slew``
+     - 2887e31's ``flow/eco.tcl`` on work-1.2d's build
+     - The third ECO round again from work-1.2d's second round, with the
+       driver sizing: the ``a22oi_1`` has no larger size, so a ``buf_4``
+       took its one load. The result, extracted without fill, read no
+       violation and no data pin over 0.9 ns.
+   * - ``release-1.2-a``
+     - clean checkout of 2887e31 at a 9-character path (``build/`` empty),
+       4fc94f5 pulled after the second ECO round had run on 2887e31's sizing
+       (see below)
+     - The whole flow, then ``make signoff --record`` and ``make
+       update-views``: our own checks passed, and sign-off gave ``SIGNOFF
+       FAIL lambro_ce (not signed off): 29 passed; failed: rebuilt``, with
+       the committed views still work-1.2d's. Electrical passed. Its record
+       and views are commit 4de906f.
+   * - ``release-1.2-b``
+     - clean checkout of 2887e31 at a 43-character path (``build/`` empty),
+       4fc94f5 pulled as for release-1.2-a, then 4de906f
+     - The flow to its views, equal byte for byte to release-1.2-a's at every
+       stage; ``make fill-timing`` and ``make density`` at 4fc94f5; then
+       ``make signoff`` at 4de906f: ``SIGNOFF PASS lambro_ce: 31 passed; not applicable: frozen, levels, faults``; lock, rebuilt (6 of 6) and record (17 of 17) passed, goals 3 of 3.
+   * - ``release-1.2-a2``
+     - release-1.2-a's checkout and build at 4de906f
+     - ``make signoff --record`` and ``make update-views``: ``SIGNOFF PASS lambro_ce: 30 passed; not applicable: frozen, levels, faults, record``; lock and rebuilt (6 of 6) passed, goals 3 of 3; the record and the views came out unchanged (``git status`` clean).
+   * - ``release-1.2-r``
+     - release-1.2-b's checkout and build at 4de906f
+     - ``signoff run --release``: ``SIGNOFF PASS lambro_ce: 31 passed; not
+       applicable: frozen, levels, faults`` in 36 minutes, lock, rebuilt and
+       record (17 of 17) passed; the kit's extra DRC rules were not run, as
+       for any release of over 10,000 cells.
    * - ``ci-690aa21``
      - 690aa21, clean clone with an empty HOME
      - ``ci: 10 passed, 0 failed`` in 12.4 minutes at ``nice 10`` beside run
@@ -380,6 +419,8 @@ below zero:
      - work-1.2c bound
      - work-1.2d plain
      - work-1.2d bound
+     - release-1.2-a plain
+     - release-1.2-a bound
    * - func, slow, setup
      - +0.119
      - -0.216 (10, TNS -0.944)
@@ -387,6 +428,8 @@ below zero:
      - -0.044 (4, TNS -0.112)
      - +0.255
      - +0.047
+     - +0.249
+     - +0.042
    * - func, slow, hold
      - +0.181
      - +0.069
@@ -394,6 +437,8 @@ below zero:
      - +0.071
      - +0.185
      - +0.071
+     - +0.184
+     - +0.063
    * - func, fast, setup
      - +2.260
      - +2.177
@@ -401,6 +446,8 @@ below zero:
      - +2.213
      - +2.300
      - +2.241
+     - +2.299
+     - +2.236
    * - func, fast, hold
      - +0.079
      - +0.047
@@ -408,6 +455,8 @@ below zero:
      - +0.046
      - +0.081
      - +0.046
+     - +0.081
+     - +0.047
    * - shift, slow, setup
      - +4.122
      - +3.967
@@ -415,6 +464,8 @@ below zero:
      - +3.964
      - +4.118
      - +3.964
+     - +4.117
+     - +3.965
    * - shift, slow, hold
      - +0.181
      - +0.069
@@ -422,9 +473,13 @@ below zero:
      - +0.071
      - +0.185
      - +0.071
+     - +0.184
+     - +0.063
    * - shift, fast, setup
      - +6.474
      - +6.426
+     - +6.473
+     - +6.423
      - +6.473
      - +6.423
      - +6.473
@@ -436,9 +491,11 @@ below zero:
      - +0.046
      - +0.081
      - +0.046
+     - +0.081
+     - +0.046
 
 Sign-off's own setup and hold slacks equal the plain columns (work-1.2b:
-+0.119 and +0.079 ns). In work-1.2b, whose ECO rounds timed setup without
++0.119 and +0.079 ns; release-1.2-a: +0.249 and +0.081 ns). In work-1.2b, whose ECO rounds timed setup without
 fill, the bound read -0.216 ns; the worst path was the clock gate enable of
 the routed layout above. In work-1.2c, whose rounds repaired setup on their
 start's filled extraction to 0.1 ns, it read -0.044 ns at four endpoints, all
@@ -451,7 +508,11 @@ capturing register's clock is early and without fill; a hold delay cell of
 start's filled extraction again (it read +0.065 ns there, against its 0.1 ns
 target), and the bound read +0.047 ns: positive at every endpoint, in both
 modes at both corners. Hold at the bound stays positive everywhere, at
-+0.046 ns and more.
++0.046 ns and more. On release-1.2-a's final layout, whose rounds also sized
+drivers for slew, the bound read +0.042 ns of setup and +0.046 ns of hold,
+positive at every endpoint in both modes at both corners (``make
+fill-timing`` in the clean checkout of run release-1.2-b, whose build is equal
+to release-1.2-a's byte for byte).
 
 The ECO rounds
 --------------
@@ -487,6 +548,21 @@ runs work-1.2c and work-1.2d) and the fast corner for hold:
      - setup +0.065 (with fill), hold +0.079, 2 electrical
      - 4
      - 636
+   * - release-1.2-a, first
+     - setup -0.151 (with fill), hold -0.045, 130 electrical; 37 drivers
+       sized up and 5 buffered for slew
+     - 1,372
+     - 1,547
+   * - release-1.2-a, second
+     - setup +0.036 (with fill), hold +0.036, 0 electrical; 1 driver sized
+       up
+     - 46
+     - 1,395
+   * - release-1.2-a, third
+     - setup +0.016 (with fill), hold +0.073, 0 electrical; none within 10%
+       of its limit
+     - 4
+     - 774
 
 Filling and extracting a round's start adds about 11 minutes (stream and
 fill 3, extraction with 1.04 million fill shapes 5). The spare and reserve
@@ -509,31 +585,39 @@ clock reserve checks, each also on its planted faults; all passed), then
      - work-1.2b
      - work-1.2c
      - work-1.2d
+     - release-1.2-a
    * - verdict
      - FAIL: electrical, rebuilt
      - FAIL: electrical, rebuilt
      - FAIL: electrical
+     - FAIL: rebuilt (the committed views were work-1.2d's)
    * - setup, func, slow (ns)
      - +0.119
      - +0.207
      - +0.255
+     - +0.249
    * - hold, fast (ns)
      - +0.079
      - +0.079
+     - +0.081
      - +0.081
    * - data slew, slow
      - 8 pins at 1.03 ns
      - 2 pins at 1.005 ns
      - 2 pins at 1.005 ns
+     - 0 pins over; least slack an SRAM input, 0.468 ns against 0.595
    * - port-register skew, slow (ns)
      - 0.354
      - 0.353
      - 0.353
+     - 0.359
    * - clock-pin slew, typical (ps)
      - 126
      - 126
      - 126
+     - 130
    * - power, bench workload (mW)
+     - 17.46
      - 17.46
      - 17.46
      - 17.46
@@ -541,48 +625,77 @@ clock reserve checks, each also on its planted faults; all passed), then
      - 0.12
      - 0.12
      - 0.12
+     - 0.12
    * - placed cells
      - 64,171
      - 64,168
      - 64,169
+     - 64,173
    * - DRC with the extra rules, filled GDS
      - pass, ended 2,604 s into the run
      - pass, 2,193 s
      - pass, 2261 s
+     - pass, 2,546 s
    * - LVS, filled GDS
      - pass, 1,341 s
      - pass, 1,065 s
      - pass, 1428 s
+     - pass, 859 s
    * - rebuilt
      - fail: committed views were work-1.2's
      - fail: as work-1.2b
      - pass: 6 of 6, views committed from this run
+     - fail: 2 of 6 (LEF and spare list equal), views committed from this run
 
 Slack in every mode, corner and kind (39 items), clocks, grid (supply pins
 included), antenna, routing, macros, equivalence, crossings, bench, gate-level
 simulation (24 of 24), coverage (99.2% lines, 96.6% branches), mutants (30 of
 30, and 16 of 20 in control: survivors 92, 95, 101 and 103, with 100 set
-aside by rule) and the goals passed in each of the three. DRC ran the kit's
+aside by rule) and the goals passed in each of the four. DRC ran the kit's
 862 rules, extra rules included, on the GDS with its fill, and no check timed
 out at the configuration's patience of 3, with up to two other runs beside
 it.
 
+How the release builds were made
+--------------------------------
+
+Both clean checkouts were cloned at 2887e31 with an empty ``build/``, and
+their flows ran side by side on 8 threads each. 2887e31's driver sizing
+took the limit of the pin with the least slew slack as every pin's bar;
+in the second ECO round that pin was an SRAM input (0.595 ns), and the round
+sized up 402 drivers and buffered 187 against 0.536 ns. Both runs were
+stopped in that round. 4fc94f5 changed ``flow/eco.tcl`` alone, to read each
+pin's own limit; it was pulled into both checkouts, and make reran every
+stage from the first ECO round on, since only those stages read that file.
+The commits from 4fc94f5 to 4de906f add a make target for the slew report
+reader's planted fault, documents, and the record and views; no stage's
+input changed. Every stage of both builds ran with 4de906f's flow inputs,
+but neither checkout of 4de906f began from an empty ``build/``.
+
+The two builds are equal byte for byte: the synthesized netlist, every
+checkpoint from the floorplan to the final database, the filled GDS, the
+netlist view, both mode SDCs and all six committed views; the SPEF views
+differ only in their date line. Their clock-tree and routed checkpoints are
+equal to run work-1.2d's.
+
+Release-1.2-a's stage times, with release-1.2-b's flow beside it: synthesis
+to detailed routing 43 minutes (detailed routing 1,859 s), each round's
+extraction, fill and extraction with fill about 11 minutes, the ECO rounds
+1,547, 1,395 and 774 s, finish, stream and fill 193 s, the views about 6
+minutes, and ``make signoff`` with our own checks 42 minutes.
+
 What is not done
 ----------------
 
-* No run of release 1.2 has passed sign-off whole from an empty ``build/``.
-  Runs work-1.2c and work-1.2d reused the stages of the run before them whose
-  inputs were equal, and the two clean checkouts with ``signoff run
-  --release`` have not run.
-* Two data pins stay at 1.005 ns of slew against 1.0 (``_152006_/Y``, an ``a22oi_1`` driving 0.08 pF over 241 um, and ``_152008_/C``). The third round read them (1.03 ns on its start's filled extraction) and its ``repair_design`` reported both nets repaired with nothing resized or added: on the routed database it has no estimated parasitics and falls back to wire-load models (EST-0027), so the rounds' data-slew repair never sees the extracted wire. Setup and hold repair in the same rounds do read the extraction. The mend still to write is a scripted step that sizes up each driver whose pin is over the bar on the extraction, before legalization
-* The fill is not frozen. The timing bound with fill is positive in run
-  work-1.2d (+0.047 ns of setup, +0.046 ns of hold), but the slew fix above
-  still has to change a few cells and wires, and the fill must then be drawn
-  and bounded again.
-* ``make fill-timing`` and ``make density`` are not in the whole run; they ran
-  beside it. ``scripts/fill_shapes.py`` failed on a GDS without fill ("holds
-  no metal fill") and ``scripts/fill_timing.tcl`` on a missing SPEF, as they
-  must.
+* No build began empty at 4de906f itself; the section above says how the
+  release builds were made.
+* ``make fill-timing`` and ``make density`` are not part of ``make signoff``;
+  they ran on release-1.2-b's build at 4fc94f5, whose scripts for them equal
+  4de906f's. ``scripts/fill_shapes.py`` failed on a GDS without fill
+  ("holds no metal fill") and ``scripts/fill_timing.tcl`` on a missing SPEF,
+  as they must.
+* The ECO rounds' last new wires are judged only by sign-off, and the timing
+  bound with fill (+0.042 ns of setup) is thinner than sign-off's slack.
 
 Run work-1.2 (tree without the gates' insertion delay)
 ------------------------------------------------------

@@ -275,3 +275,40 @@ without fill.
      - 64,169
      - 989,853
      - release_1_2.rst
+   * - release-1.2-a
+     - 4fc94f5, clean checkout at a 9-character path (see
+       release_1_2.rst on how its build was made)
+     - whole sign-off run, SIGNOFF FAIL (rebuilt: older views); record and
+       views committed as 4de906f
+     - +0.249
+     - 0
+     - +0.081
+     - 0
+     - 0
+     - 64,173
+     - 989,899
+     - release_1_2.rst
+   * - release-1.2-a2
+     - 4de906f, release-1.2-a's checkout and build, --record
+     - whole sign-off run, SIGNOFF PASS, ``git status`` clean after
+       ``make update-views``
+     - +0.249
+     - 0
+     - +0.081
+     - 0
+     - 0
+     - 64,173
+     - 989,899
+     - release_1_2.rst
+   * - release-1.2-b
+     - 4de906f, clean checkout at a 43-character path
+     - whole sign-off run, SIGNOFF PASS; ``signoff run --release`` on its
+       build, SIGNOFF PASS
+     - +0.249
+     - 0
+     - +0.081
+     - 0
+     - 0
+     - 64,173
+     - 989,899
+     - release_1_2.rst

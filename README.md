@@ -13,11 +13,113 @@ our own Yosys and OpenROAD Tcl flow driven by make.
 
 ## Status
 
-Release 1.1 (commit fb4ecfb) is the signed-off release. Release 1.2, the
-tape-out base, is in progress and **not signed off**: see "Release 1.2, in
-progress" below.
+Release 1.2 (commit 4de906f), the tape-out base, is the signed-off release:
+fill over the L, spare cells, timing bounded with the fill, and timing views
+of scan shift, with release 1.1's RTL and every figure of 1.1 held. Release
+1.1 (commit fb4ecfb) is the previous one. How the release builds were made,
+and where that differs from a build begun at 4de906f, is stated below.
 
-### Release 1.1
+### Release 1.2
+
+Run *release-1.2-a* is the whole run: a clean checkout at a 9-character path,
+from an empty `build/`, `make signoff SIGNOFF_FLAGS=--record`, then `make
+update-views`; its record and views are commit 4de906f. Runs *release-1.2-a2*
+(the same checkout, with `--record` and `make update-views`) and
+*release-1.2-b* (a 43-character path, with neither) then ran `make signoff`
+at 4de906f side by side, each beside the locked copy of the limits, and
+`signoff run --release` ran once on release-1.2-b's build
+(*release-1.2-r*, with its own output folder).
+
+| run | checkout | result |
+|---|---|---|
+| release-1.2-a | 9-character path, commit 4fc94f5, `--record`, then `make update-views` | `SIGNOFF FAIL lambro_ce (not signed off): 29 passed; failed: rebuilt`: the committed views were still run work-1.2d's; every other check passed. Its record and views are commit 4de906f |
+| release-1.2-a2 | the same checkout at commit 4de906f, `--record`, then `make update-views` | `SIGNOFF PASS lambro_ce: 30 passed; not applicable: frozen, levels, faults, record`; lock and rebuilt (6 of 6) passed, goals 3 of 3; the record and the views came out unchanged (`git status` clean) |
+| release-1.2-b | 43-character path, commit 4de906f, no `update-views` | `SIGNOFF PASS lambro_ce: 31 passed; not applicable: frozen, levels, faults`; lock, rebuilt (6 of 6) and record (17 of 17) passed, goals 3 of 3 |
+| release-1.2-r | release-1.2-b's build, `signoff run --release` | `SIGNOFF PASS lambro_ce: 31 passed; not applicable: frozen, levels, faults`, lock, rebuilt (6 of 6) and record (17 of 17) passed, in 36 minutes; it notes that the kit's extra DRC rules were not run, as for any release of over 10,000 cells (the other three runs ran them) |
+
+How the two builds were made: both checkouts were cloned at 2887e31 and
+began with an empty `build/`. That commit's first version of the ECO
+rounds' driver sizing took one pin's limit for every pin, and in the second
+round sized 589 drivers against an SRAM input's 0.595 ns; both runs were
+stopped there, the fix (4fc94f5, `flow/eco.tcl` alone) was pulled into both
+checkouts, and make reran every stage from the first ECO round, the stages
+before it having equal inputs. The commits from 4fc94f5 to 4de906f add the
+slew report reader's planted fault (a make target of its own), documents,
+and the record and views; no stage's input changed. Every stage of both builds therefore ran with 4de906f's flow
+inputs, but neither checkout of 4de906f began from an empty `build/`. The
+two builds are equal byte for byte: the synthesized netlist, every
+checkpoint from the floorplan to the final database, the filled GDS, the
+netlist view, both mode SDCs and all six committed views; the SPEF views
+differ only in their date line. Their clock-tree and routed checkpoints are
+equal to run work-1.2d's.
+
+Our own checks passed on the build before each sign-off run: the four-state
+reset check, the floorplan and scan shift checks, the views check and the
+spare and clock reserve checks, each also failing on its planted faults.
+Every figure below is from run release-1.2-a, whose build is release-1.2-a2's;
+release-1.2-b gave the same figures. `runs/release_1_2.rst` has the record.
+
+| target | limit | measured | run |
+|---|---|---|---|
+| power on the bench's workload, typical corner, extracted parasitics | at most 28.0 mW (goal) | 17.46 mW | release-1.2-a |
+| setup slack, `clk` 8.695 ns, slow corner, func | >= 0 | +0.249 ns | release-1.2-a |
+| hold slack, fast corner | >= 0 | +0.081 ns | release-1.2-a |
+| timing bound with fill: late paths with the metal fill, early without, both modes and corners | >= 0 | +0.042 ns setup, +0.046 ns hold (`make fill-timing` on release-1.2-b's build) | release-1.2-b |
+| data transitions | 1.0 ns, SRAM inputs 0.595 ns | 0 pins over; least slack an SRAM input at 0.468 ns | release-1.2-a |
+| port-register skew, `clk`, slow corner | 500 ps | 359 ps | release-1.2-a |
+| clock-pin slew, typical corner | 150 ps | 130 ps | release-1.2-a |
+| static IR drop per rail, fed at the chip's TopMetal2 straps | at most 3% | 0.12% VSS, 0.10% VDD | release-1.2-a |
+| outline | 2,128 x 1,596 um frozen | 2,128 x 1,596 um | release-1.2-a |
+| placed cells, spares included | about 64,000 | 64,173 | release-1.2-a |
+| utilization over the L, spares included | 52% | 50.7% of the core with the macros (flow report) | release-1.2-a |
+| density over the L and in every window of the block (kit's deck, `make density`) | each minimum and maximum | no marker of the block; least Metal2 36.6% and Metal3 37.3% over the L against 35% | release-1.2-b |
+| DRC with the kit's extra rules, filled GDS; LVS | 0; clean | 0 markers of 862 rules; clean (ended 2,546 and 859 s into the run) | release-1.2-a |
+| router violations, antennas | 0 | 0, 0 | release-1.2-a |
+| fanout, clock nets included | 8 | no pin over | release-1.2-a |
+| estimate time, last captured symbol to `apb_irq` | at most 25,000 cycles | 21,956 longest, 21,851 mean of 6 | release-1.2-a (bench) |
+| bench on RTL, synthesized and final netlists | all pass | bench 16 of 16, gate-level 24 of 24 | release-1.2-a |
+| coverage, locked bench alone | 90% lines and branches | 99.2% lines, 96.6% branches | release-1.2-a |
+| mutants, locked bench alone | 85%, and 70% in control | 30 of 30, 16 of 20 in control | release-1.2-a |
+| equivalence, RTL against layout, crossings | pass | pass | release-1.2-a |
+| views: LEF, Liberty of func and shift at slow and fast, spare list | rebuilt equal to the committed | 6 of 6 | release-1.2-a2, release-1.2-b |
+| spare clusters, and a free clock load within 150 um of each spare flop | about 1%, every row point within about 150 um | 78 clusters, 1.2%, 124.2 um (272 um in the macros' row pockets); 4 reserve buffers | release-1.2-a |
+
+What release 1.2 adds, and why:
+
+- Spare clusters (two NAND, two NOR, two inverters, a buffer, a multiplexer,
+  an and-or-invert and a plain reset flop, inputs tied low, outputs open) on
+  a 180 um grid after global placement, fixed once legal, and a net of the
+  `clk` tree with a load to spare within 150 um of each spare flop, given by
+  a reserve buffer where the tree has none. The flow checks both at every
+  later stage, supply pins included. `views/lambro_ce_spares.tsv` lists them.
+- Decap cells in the rows before detailed routing, for the Activ density.
+- The block's own fill over the L (`flow/fill.py`), drawn into the GDS after
+  streaming, and `make density`, the kit's density deck on a copy that
+  carries the L as its boundary.
+- Timing with the fill: sign-off's extraction does not see the fill, so
+  `make fill-timing` bounds it, with the metal fill extracted as grounded
+  metal on late paths and without it on early paths. The fill slowed long
+  data wires by about 6%; with release 1.1's ECO rounds the final layout's
+  bound read -0.216 ns (run work-1.2b). The ECO rounds now fill and extract
+  their start and repair setup on that slow-corner extraction, to 0.1 ns.
+- Data slews in the ECO rounds: `repair_design` on the routed database has no
+  estimated parasitics and falls back to wire-load models, and left a net at
+  1.005 ns through three rounds (run work-1.2d). The rounds now read the
+  timer's slew report on their start's extraction, with each pin's own limit,
+  and size up the driver of every net with a pin within 10% of its limit, or
+  buffer it where no larger size exists. They add no buffer smaller than
+  `sg13g2_buf_2`, and a third round mends what the second leaves.
+- Slow and fast Liberty models of the scan shift mode beside the functional
+  ones (`views/lambro_ce_shift_slow.lib`, `_fast.lib`), checked by the views
+  check and compared by sign-off's rebuilt check.
+- R6-1: a tree built without the gates' insertion delay gained setup at the
+  tree stage but put the gated port registers up to 0.9 ns after the ungated
+  ones, against the port-register skew bar of 0.5 ns, so it was undone; the
+  tree is release 1.1's.
+- The reserve clock buffers' supplies are connected before they are kept
+  from repair, and the flow's reserve check fails on any open supply pin.
+
+### Release 1.1 (previous)
 
 The block is **signed off** at its power goal: 17.4 mW on the
 bench's workload against at most 28.0 mW, with every check of release 1.0.1
@@ -85,17 +187,19 @@ Release 1.0.1's figures are in `runs/release_1_0_1.rst`.
 ### Power by group
 
 Sign-off's groups on the bench's workload at the typical corner. Release
+1.2's leakage is six times 1.1's; the decap cells that it adds to the rows
+are the likely cause, which was not measured apart. Release
 1.0.1's figures are from run shared-ties, whose databases equal release-1's
 byte for byte (release-1 read 35.1 mW).
 
-| group | 1.0.1 (mW) | 1.1, release-1.1-a (mW) |
-|---|---|---|
-| clock network | 18.76 | 7.19 |
-| registers | 14.78 | 8.59 |
-| combinational | 1.40 | 1.42 |
-| macros | 0.16 | 0.16 |
-| leakage (within the above) | 0.015 | 0.014 |
-| block | 35.09 | 17.36 |
+| group | 1.0.1 (mW) | 1.1, release-1.1-a (mW) | 1.2, release-1.2-a (mW) |
+|---|---|---|---|
+| clock network | 18.76 | 7.19 | 7.22 |
+| registers | 14.78 | 8.59 | 8.59 |
+| combinational | 1.40 | 1.42 | 1.50 |
+| macros | 0.16 | 0.16 | 0.16 |
+| leakage (within the above) | 0.015 | 0.014 | 0.085 |
+| block | 35.09 | 17.36 | 17.46 |
 
 `runs/power_1_0_1.rst` says where 1.0.1's power went, `runs/clock_tree.rst`
 how the tree was chosen, and `runs/clock_gating.rst` which banks were gated.
@@ -126,77 +230,19 @@ how the tree was chosen, and `runs/clock_gating.rst` which banks were gated.
   tree-alone run tree1 +0.198 ns against +0.197 ns.
 - Sign-off judges a goal on `power_mw` of at most 28.0 mW.
 
-### Release 1.2, in progress
-
-Release 1.2 is to be the tape-out base, with release 1.1's RTL and every
-figure of 1.1 held. Its latest working run *work-1.2d* (commit 690aa21 for the flow;
-`runs/release_1_2.rst`) gave `SIGNOFF FAIL lambro_ce (not signed off): 29 passed; failed: electrical; not applicable: frozen, levels, faults, record`: every check but one passed, DRC with the
-kit's extra rules and LVS on the filled GDS included, and two data pins
-stay at 1.005 ns of slew against 1.0 ns. That run reused the stages of runs
-work-1.2b and work-1.2c whose inputs were equal; no run has yet passed whole
-from an empty `build/`, and the two clean checkouts and `signoff run
---release` have not run, so release 1.1 stays the signed-off release.
-
-| target | limit | measured | run |
-|---|---|---|---|
-| power on the bench's workload, typical corner | at most 28.0 mW (goal) | 17.46 mW | work-1.2d |
-| setup slack, `clk` 8.695 ns, slow corner, func | >= 0 | +0.255 ns | work-1.2d |
-| hold slack, fast corner | >= 0 | +0.081 ns | work-1.2d |
-| timing bound with fill, func, slow (setup) and fast (hold) | >= 0 | +0.047 ns setup, +0.046 ns hold (`make fill-timing`) | work-1.2d |
-| data transitions, slow corner | 1.0 ns | **2 pins at 1.005 ns** (one net) | work-1.2d |
-| port-register skew, `clk`, slow corner | 500 ps | 353 ps | work-1.2d |
-| clock-pin slew, typical corner | 150 ps | 126 ps | work-1.2d |
-| static IR drop per rail | at most 3% | 0.12% | work-1.2d |
-| placed cells, spares included | about 64,000 | 64,169 | work-1.2d |
-| utilization over the L, spares included | 52% | 50.7% of the core (flow report) | work-1.2d |
-| density over the L and in every window of the block (kit's deck) | minimums and maximums | all layers pass; Metal2 36.6% and Metal3 37.3% against 35% | work-1.2d |
-| DRC with the extra rules, filled GDS; LVS | 0; clean | 0 markers, 862 rules; clean (ended 2,261 and 1,428 s into the sign-off run) | work-1.2d |
-| views: LEF, Liberty of func and shift at slow and fast, spare list | rebuilt equal to the committed | pass: 6 of 6, views committed from this run | work-1.2d |
-| spare clusters, and a free clock load within 150 um of each | about 1%, every row point within about 150 um | 78 clusters, 1.2%, 124.2 um (272 um in the macros' row pockets); 4 reserve buffers | work-1.2d |
-
-What release 1.2 adds, and why:
-
-- Spare clusters (two NAND, two NOR, two inverters, a buffer, a multiplexer,
-  an and-or-invert and a plain reset flop, inputs tied low, outputs open) on
-  a 180 um grid after global placement, fixed once legal, and a net of the
-  `clk` tree with a load to spare within 150 um of each spare flop, given by
-  a reserve buffer where the tree has none. The flow checks both at every
-  later stage, supply pins included. `views/lambro_ce_spares.tsv` lists them.
-- Decap cells in the rows before detailed routing, for the Activ density.
-- The block's own fill over the L (`flow/fill.py`), drawn into the GDS after
-  streaming, and `make density`, the kit's density deck on a copy that
-  carries the L as its boundary.
-- Timing with the fill: sign-off's extraction does not see the fill, so
-  `make fill-timing` bounds it, with the metal fill extracted as grounded
-  metal on late paths and without it on early paths. On the routed layout the
-  fill slowed long data wires by about 6% and the bound read -0.229 ns where
-  the plain extraction read +0.171 ns; with release 1.1's ECO rounds the
-  final layout's bound read -0.216 ns (run work-1.2b). The ECO rounds now
-  repair setup on an extraction of their start with its fill, to 0.1 ns.
-- Slow and fast Liberty models of the scan shift mode beside the functional
-  ones (`views/lambro_ce_shift_slow.lib`, `_fast.lib`), checked by the views
-  check and compared by sign-off's rebuilt check.
-- R6-1: a tree built without the gates' insertion delay gained setup at the
-  tree stage (+0.073 against +0.046 ns) but put the gated port registers up
-  to 0.9 ns after the ungated ones, against the port-register skew bar of
-  0.5 ns, so it was undone; the tree is release 1.1's (skew 0.354 ns in run
-  work-1.2b).
-- The ECO rounds add no buffer smaller than `sg13g2_buf_2`, repair data
-  slews 10% under the bar, and a third round mends what the second leaves
-  over a bar: runs work-1.2b and work-1.2c each failed sign-off on a few data
-  pins at 1.005 to 1.03 ns of slew on nets that the last round had rerouted.
-- The reserve clock buffers' supplies are connected before they are kept
-  from repair, and the flow's reserve check fails on any open supply pin.
-
-
 ## Open items and known weaknesses
 
 Nothing is on the pending list, and `signoff/pending` does not exist. What remains is listed plainly:
 
+- The clean checkouts of 4de906f did not begin from an empty `build/` at
+  that commit: their builds began empty at 2887e31 and every stage from the
+  first ECO round on was rebuilt after 4fc94f5 was pulled (see "How the two
+  builds were made" above). A build begun empty at 4de906f has not run.
 - Control mutant 95 (`next_before_k` never reset) was proved equivalent in
-  1.0.1 and now survives because its proof runs out of time. Four earlier
-  survivors (17, 92, 100, 101) change no output that the documents define
-  (`runs/mutant_survivors.rst`).
+  1.0.1 and now survives because its proof runs out of time. Survivors 92,
+  101 and 103 (release 1.2's numbering; 100 is set aside by rule) are listed
+  in `runs/mutant_survivors.rst` under their earlier numbers with why no
+  output that the documents define shows them.
 - The new gated registers' load conditions keep else arms that a closed gate
   cannot reach, so branch coverage fell from 98.1% to 96.6%.
 - A bank's load fraction in `runs/power_1_0_1.rst` is bounded from its
@@ -211,23 +257,23 @@ Nothing is on the pending list, and `signoff/pending` does not exist. What remai
   sign-off's DRC does not run, give 82 markers on release-1.1-c's GDS
   (`make kit-decks`), every one a minimum (`runs/kit_decks.rst`). Release
   1.2's fill meets every minimum over the L and in every window of the block
-  (run work-1.2c). The kit's deck still selects 8 windows that cross the
+  (run release-1.2-b, `make density`). The kit's deck still selects 8 windows that cross the
   notch's edge, because it counts the notch as empty area; `make density`
   judges them by the density over the L that the deck itself prints (34.0 to
   39.8% against 25%), and the chip must check those windows with its own
   layout in the notch.
-- The timing bound with fill (late paths with the metal fill, early paths
-  without) is positive in run work-1.2d, +0.047 ns of setup and +0.046 ns of
-  hold, after -0.216 ns in run work-1.2b, whose ECO rounds did not see the
-  fill. The fill is not frozen until the release is signed off.
+- Sign-off's extraction does not see the fill. The timing bound with fill
+  (late paths with the metal fill, early paths without) is positive on the
+  release's layout, +0.042 ns of setup and +0.046 ns of hold, a thinner
+  margin than sign-off's +0.249 ns; it is our own check, not sign-off's.
 - In release 1.2's flow the 20 um row pockets between the core edge and the
   macros' keep-outs lie up to 272 um from a spare flop, and three of the four
   clock reserve buffers hang on a gated net. The fill's metal squares sit
   0.42 um from every wire, clock wires included (a 1.5 um keep-out around the
   clock wires gained 33 ps and left Metal2 at 35.1%, so it was not kept).
-- Run work-1.2c failed sign-off on two data pins at 1.005 ns of slew against
-  1.0, on a net that its second ECO round rerouted; a third round was added
-  to the flow for them (run work-1.2d): it read them and changed nothing, because its data-slew repair times routed nets on wire-load models (EST-0027), so the two pins stay at 1.005 ns in run work-1.2d and a driver-sizing step is still to be written.
+- The ECO rounds' own new wires are timed without extraction; the 10% slew
+  margin and the third round cover them, and the last round's wires are
+  judged only by sign-off.
 - A stricter copy of the kit's antenna deck, which counts a diffusion only on
   the layers that already join it, finds four gates inside three SRAM macros
   (`u_corr_buf0`, `u_history`, `u_matrix_store`) at cumulative ratios of 201.7
@@ -236,7 +282,7 @@ Nothing is on the pending list, and `signoff/pending` does not exist. What remai
   boxes.
 - The LEF abstract carries no antenna figures (no `ANTENNAGATEAREA` on the
   input pins, no `ANTENNADIFFAREA` on the outputs), so the chip's router
-  cannot count the gates behind the block's pins. Read on run work-1.2d's
+  cannot count the gates behind the block's pins. Read on run release-1.2-b's
   final database: each of the 219 read inputs drives one cell (a buffer or a
   hold delay cell), and only 22 of them have an antenna diode beside it. The
   chip's antenna check on its flat GDS sees those gates; a repair at the
@@ -246,7 +292,8 @@ Nothing is on the pending list, and `signoff/pending` does not exist. What remai
   text, which is not on this machine.
 - Release 1.1's timing models cover the functional mode only; for scan
   timing the chip times the block flat from the netlist, SPEF and shift SDC.
-  Release 1.2 adds shift models, committed from run work-1.2d with the functional ones, and checked by sign-off's rebuilt check. Neither
+  Release 1.2 adds shift models, committed from run release-1.2-a with the
+  functional ones, and checked by sign-off's rebuilt check. Neither
   sign-off mode times a change of `scan_en` or `scan_mode`; only the flow
   bounds them.
 - The ECO legalizer's overlap with locked cells was worked round (a second,
@@ -301,9 +348,10 @@ Other targets, all under `build/lambro_ce/` with one checkpoint per stage:
 | `make enable-slack` | slack at the D pins of each free-running bank on `clk`, and at each clock gate's enable |
 | `make kit-decks` | the kit's density rules and a stricter copy of its antenna deck on the final GDS, counted by rule (`scripts/kit_decks.sh`) |
 | `make density` | the kit's density rules over the L, each marker given to the block or the chip; fails on a marker of the block |
+| `make check-slew-report-fault` | the ECO rounds' slew report reader on a planted unreadable row (in CI) |
 | `make fill-timing` | setup and hold of both modes at both corners with the metal fill on late paths, and without fill |
 
-From an empty `build/`, release 1.2's flow with two ECO rounds took 2 hours to its views on 8 threads and the sign-off run 52 minutes, with other runs beside it from the first ECO round on (run work-1.2b); a round with its fill extraction takes 20 to 35 minutes. Release 1.1's whole `make signoff` took 92 minutes with the two release runs side by side (run work-1.1).
+From an empty `build/`, release 1.2's flow with its three ECO rounds took about 2.5 hours to its views on 8 threads (detailed routing 31 minutes, each ECO round 13 to 26 minutes and each round's fill and extraction 11), with the second clean checkout's flow beside it, and `make signoff`, our own checks included, 42 minutes (run release-1.2-a; the stage times are in `runs/release_1_2.rst`). Release 1.1's whole `make signoff` took 92 minutes with the two release runs side by side (run work-1.1).
 
 ## Documents
 
