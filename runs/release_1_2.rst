@@ -124,6 +124,10 @@ Runs
        applicable: frozen, levels, faults`` in 36 minutes, lock, rebuilt and
        record (17 of 17) passed; the kit's extra DRC rules were not run, as
        for any release of over 10,000 cells.
+   * - ``ci-83000f3``
+     - 83000f3, clean clone with an empty HOME
+     - ``ci: 11 passed, 0 failed`` in 11 minutes, the slew report reader's
+       planted fault included, with no other run beside it.
    * - ``ci-690aa21``
      - 690aa21, clean clone with an empty HOME
      - ``ci: 10 passed, 0 failed`` in 12.4 minutes at ``nice 10`` beside run

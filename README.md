@@ -32,9 +32,9 @@ at 4de906f side by side, each beside the locked copy of the limits, and
 
 | run | checkout | result |
 |---|---|---|
-| release-1.2-a | 9-character path, commit 4fc94f5, `--record`, then `make update-views` | `SIGNOFF FAIL lambro_ce (not signed off): 29 passed; failed: rebuilt`: the committed views were still run work-1.2d's; every other check passed. Its record and views are commit 4de906f |
+| release-1.2-a | 9-character path, commit 4fc94f5 (cloned at 2887e31; see below), `--record`, then `make update-views` | `SIGNOFF FAIL lambro_ce (not signed off): 29 passed; failed: rebuilt`: the committed views were still run work-1.2d's; every other check passed. Its record and views are commit 4de906f |
 | release-1.2-a2 | the same checkout at commit 4de906f, `--record`, then `make update-views` | `SIGNOFF PASS lambro_ce: 30 passed; not applicable: frozen, levels, faults, record`; lock and rebuilt (6 of 6) passed, goals 3 of 3; the record and the views came out unchanged (`git status` clean) |
-| release-1.2-b | 43-character path, commit 4de906f, no `update-views` | `SIGNOFF PASS lambro_ce: 31 passed; not applicable: frozen, levels, faults`; lock, rebuilt (6 of 6) and record (17 of 17) passed, goals 3 of 3 |
+| release-1.2-b | 43-character path, commit 4de906f (cloned at 2887e31; see below), no `update-views` | `SIGNOFF PASS lambro_ce: 31 passed; not applicable: frozen, levels, faults`; lock, rebuilt (6 of 6) and record (17 of 17) passed, goals 3 of 3 |
 | release-1.2-r | release-1.2-b's build, `signoff run --release` | `SIGNOFF PASS lambro_ce: 31 passed; not applicable: frozen, levels, faults`, lock, rebuilt (6 of 6) and record (17 of 17) passed, in 36 minutes; it notes that the kit's extra DRC rules were not run, as for any release of over 10,000 cells (the other three runs ran them) |
 
 How the two builds were made: both checkouts were cloned at 2887e31 and
