@@ -110,13 +110,23 @@ over the stretch given below.
 The symbol interface is meant to abut the sync detector on the west, and the
 tap link to face the equalizer on the east.
 
-The LEF gives no antenna figures for the pins. Each input pin that the block
-reads drives the gate of one cell inside it (a buffer or a hold delay cell),
-and most have no diode beside them, so a long wire of the chip's on a lower
-metal into such a pin can break the kit's antenna rule. The chip's router
-does not see that gate; the kit's antenna deck on the chip's flat GDS does.
-Keep the wires into the block's inputs short on Metal2 and Metal3, or put a
-diode on them at the chip's side.
+The LEF gives each signal pin antenna figures as a hard macro's pins have
+them, from the final database: the metal and cut area of the pin's net
+inside the block on each layer (``ANTENNAPARTIALMETALAREA``,
+``ANTENNAPARTIALCUTAREA``, summed over the wire and via shapes, overlaps
+counted twice, so an upper bound), the diffusion of the drivers and antenna
+diodes on the net (``ANTENNADIFFAREA``), and under ``ANTENNAMODEL OXIDE1``
+the gate area of the cell inputs that the net reaches (``ANTENNAGATEAREA``,
+with no layer, so that it counts on every layer). The LEF gives no
+cumulative ratio inside the block (``ANTENNAMAXAREACAR``). Of the 377 signal
+pins, the 147 outputs carry a diffusion area, the 219 wired inputs a gate
+area (each drives one cell inside, a buffer or a hold delay cell), 22 of
+those inputs also a diode's diffusion, and the 11 unread inputs nothing.
+Most inputs have no diode beside their gate, so a long wire of the chip's on
+a lower metal into such a pin can break the kit's antenna rule: let the
+chip's antenna repair read these figures, or put a diode on such a wire at
+the chip's side. The kit's antenna deck on the chip's flat GDS sees the
+gates in any case.
 
 Power
 -----
@@ -592,6 +602,8 @@ layout.
 ``make check-views`` reads the abstract and the four models back. It fails on a
 ``SIZE`` other than the die, a pin on an edge other than its floorplan edge or
 on a face of the notch, an ``OVERLAP`` polygon other than the L, a missing
-obstruction or supply pin, and a model port whose name, direction or bus range
+obstruction or supply pin, an output without ``ANTENNADIFFAREA``, an input
+wired inside without ``ANTENNAGATEAREA``, a partial area on a layer that the
+block does not occupy, and a model port whose name, direction or bus range
 differs from the RTL top. ``make check-views-fault`` plants such faults in
-copies and must see the check fail on each.
+copies (eight of them) and must see the check fail on each.

@@ -134,6 +134,157 @@ foreach layer [[ord::get_db_tech] getLayers] {
   }
 }
 
+# ANTENNA FIGURES
+# The writer gives the pins no antenna figures, so that the chip's router could not count the block's
+# side of a net that crosses its edge. Each signal pin gets them as a hard macro's pins do: the
+# metal and cut area of its net's wiring inside the block, per layer, summed over the wire and via
+# shapes (overlaps counted twice, so an upper bound); the diffusion area of the drivers and antenna
+# diodes on the net; and the gate area of the inputs on it, from the cells' LEF (for a cell pin seen
+# from several layers, its largest figure). The gate area has no layer, so that it counts on every
+# layer. No cumulative ratio inside the block (ANTENNAMAXAREACAR) is given.
+proc antenna_figures_of_lef {path figures} {
+  set channel [open $path]
+  set text [read $channel]
+  close $channel
+  set master ""
+  set pin ""
+  foreach line [split $text \n] {
+    if {[regexp {^MACRO (\S+)} $line - master]} {
+      set pin ""
+    } elseif {[regexp {^  PIN (\S+)} $line - pin]} {
+    } elseif {[regexp {^  END (\S+)} $line - ended] && $ended eq $pin} {
+      set pin ""
+    } elseif {[regexp {^\s*ANTENNA(GATE|DIFF)AREA ([0-9.eE+-]+)( LAYER \S+)? ;} $line - kind value]} {
+      if {$master eq "" || $pin eq ""} {
+        error "$path: an antenna figure outside every pin: $line"
+      }
+      set key [list $master $pin [string tolower $kind]]
+      if {![dict exists $figures $key] || [dict get $figures $key] < $value} {
+        dict set figures $key $value
+      }
+    }
+  }
+  return $figures
+}
+
+set figures {}
+foreach path [concat [list $platform/lef/sg13g2_stdcell.lef] [lmap master $macro_masters {string cat $sram/lef/$master.lef}]] {
+  set figures [antenna_figures_of_lef $path $figures]
+}
+
+proc add_area {areas layer area} {
+  dict set areas $layer [expr {([dict exists $areas $layer] ? [dict get $areas $layer] : 0.0) + $area}]
+}
+
+# Metal and cut area of a net's wiring, per layer, in square microns.
+proc wiring_areas {net} {
+  set areas {}
+  set wire [$net getWire]
+  if {$wire eq "NULL" || $wire eq ""} {
+    return $areas
+  }
+  set unit [expr {double([$::block getDbUnitsPerMicron])}]
+  set paths [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set item [odb::dbWirePathShape]
+  $paths begin $wire
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $item]} {
+      set shape [$item cget -shape]
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL" || $via eq ""} {
+          set via [$shape getVia]
+        }
+        foreach box [$via getBoxes] {
+          set areas [add_area $areas [[$box getTechLayer] getName] \
+            [expr {[$box getDX] * [$box getDY] / $unit / $unit}]]
+        }
+      } else {
+        set areas [add_area $areas [[$shape getTechLayer] getName] \
+          [expr {[$shape getDX] * [$shape getDY] / $unit / $unit}]]
+      }
+    }
+  }
+  return $areas
+}
+
+proc area_text {value} {
+  set text [format %.4f $value]
+  regsub {\.?0+$} $text {}
+}
+
+set antenna_lines [dict create]
+set counts [dict create gate 0 diff 0 wired 0]
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set net [$bterm getNet]
+  if {$net eq "NULL" || $net eq ""} {
+    continue
+  }
+  set gate 0.0
+  set diff 0.0
+  foreach iterm [$net getITerms] {
+    set mterm [$iterm getMTerm]
+    set master [[$mterm getMaster] getName]
+    foreach kind {gate diff} {
+      set key [list $master [$mterm getName] $kind]
+      if {[dict exists $figures $key]} {
+        set $kind [expr {[set $kind] + [dict get $figures $key]}]
+      }
+    }
+    if {[$iterm isInputSignal] && ![dict exists $figures [list $master [$mterm getName] gate]] \
+        && ![dict exists $figures [list $master [$mterm getName] diff]]} {
+      error "[$bterm getName] reaches [$mterm getName] of $master, which has no antenna figure"
+    }
+  }
+  set pin_lines {}
+  set areas [wiring_areas $net]
+  foreach layer [[ord::get_db_tech] getLayers] {
+    set name [$layer getName]
+    if {[dict exists $areas $name]} {
+      set kind [expr {[$layer getType] eq "CUT" ? "CUT" : "METAL"}]
+      lappend pin_lines "    ANTENNAPARTIAL${kind}AREA [area_text [dict get $areas $name]] LAYER $name ;"
+    }
+  }
+  if {$diff > 0} {
+    lappend pin_lines "    ANTENNADIFFAREA [area_text $diff] ;"
+    dict incr counts diff
+  }
+  if {$gate > 0} {
+    lappend pin_lines "    ANTENNAMODEL OXIDE1 ;" "      ANTENNAGATEAREA [area_text $gate] ;"
+    dict incr counts gate
+  }
+  if {[dict size $areas]} {
+    dict incr counts wired
+  }
+  if {[llength $pin_lines]} {
+    dict set antenna_lines [$bterm getName] $pin_lines
+  }
+}
+
+# The figures go after each pin's USE statement.
+set pin ""
+set with_figures {}
+foreach line [lrange $lines 0 $obstruction_start] {
+  if {[regexp {^  PIN (\S+)$} $line - pin]} {
+  } elseif {[regexp {^    USE SIGNAL ;$} $line] && [dict exists $antenna_lines $pin]} {
+    lappend with_figures $line {*}[dict get $antenna_lines $pin]
+    dict unset antenna_lines $pin
+    continue
+  }
+  lappend with_figures $line
+}
+if {[dict size $antenna_lines]} {
+  error "no USE SIGNAL line for the antenna figures of [dict keys $antenna_lines]"
+}
+set lines [concat $with_figures [lrange $lines [expr {$obstruction_start + 1}] end]]
+set obstruction_start [lsearch -exact $lines "  OBS"]
+puts "abstract: antenna figures on [dict get $counts wired] wired pins, a gate area on [dict get $counts gate],\
+  a diffusion area on [dict get $counts diff]"
+
 # ABSTRACT
 set outline [list 0 0 $die_x 0 $die_x $corner_y $corner_x $corner_y $corner_x $die_y 0 $die_y]
 set channel [open $views/lambro_ce.lef w]

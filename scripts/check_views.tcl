@@ -102,7 +102,30 @@ foreach line [split $lef \n] {
     }
     {^PIN (\S+)$} {
       set pin [lindex $match 1]
-      dict set pins $pin [dict create direction "" use SIGNAL shapes {}]
+      dict set pins $pin [dict create direction "" use SIGNAL shapes {} antenna {} model 0]
+    }
+    {^ANTENNAMODEL (\S+)$} {
+      if {$pin eq ""} {
+        lappend faults "[join $words] outside every pin"
+      } elseif {[lindex $match 1] ne "OXIDE1"} {
+        lappend faults "$pin has antenna model [lindex $match 1]"
+      } else {
+        dict set pins $pin model 1
+      }
+    }
+    {^ANTENNA(PARTIALMETALAREA|PARTIALCUTAREA|DIFFAREA|GATEAREA) ([0-9.]+)( LAYER (\S+))?$} {
+      lassign $match - kind value - layer_name
+      if {$pin eq ""} {
+        lappend faults "[join $words] outside every pin"
+      } elseif {![string is double -strict $value] || $value <= 0} {
+        lappend faults "$pin has ANTENNA$kind $value"
+      } elseif {$kind eq "GATEAREA" && ![dict get $pins $pin model]} {
+        lappend faults "$pin has ANTENNAGATEAREA before its ANTENNAMODEL"
+      } else {
+        set figures [dict get $pins $pin antenna]
+        lappend figures [list $kind $value $layer_name]
+        dict set pins $pin antenna $figures
+      }
     }
     {^(DIRECTION|USE) (\S+)$} {
       if {$pin eq ""} {
@@ -233,6 +256,58 @@ dict for {name port} $bits {
 }
 record pins $faults [join [lmap side {west east south} {
   expr {[dict exists $counts $side] ? "$side [dict get $counts $side]" : "$side 0"}
+}] {, }]
+
+# ANTENNA FIGURES
+# Every output names the diffusion that drives it, every input that is wired inside names the gate
+# area that it reaches, partial areas name a layer that the block occupies, and no pin names one
+# layer twice.
+set faults {}
+set counts [dict create]
+set block_layers [lsort -unique [lmap shape $obstructions {lindex $shape 0}]]
+dict for {name pin} $pins {
+  if {[dict get $pin use] in {POWER GROUND}} {
+    if {[llength [dict get $pin antenna]]} {
+      lappend faults "supply pin $name has antenna figures"
+    }
+    continue
+  }
+  set kinds {}
+  set layers {}
+  foreach figure [dict get $pin antenna] {
+    lassign $figure kind value layer
+    dict incr kinds $kind
+    if {[string match PARTIAL* $kind]} {
+      if {$layer eq ""} {
+        lappend faults "$name has ANTENNA$kind without a layer"
+      } elseif {$layer ni $block_layers} {
+        lappend faults "$name has ANTENNA$kind on $layer, which the abstract does not obstruct"
+      } elseif {$layer in $layers} {
+        lappend faults "$name has two partial areas on $layer"
+      }
+      lappend layers $layer
+    } elseif {[dict get $kinds $kind] > 1} {
+      lappend faults "$name has ANTENNA$kind twice"
+    }
+  }
+  set direction [dict get $pin direction]
+  set wired [dict exists $kinds PARTIALMETALAREA]
+  if {$direction eq "OUTPUT" && ![dict exists $kinds DIFFAREA]} {
+    lappend faults "output $name has no ANTENNADIFFAREA"
+  }
+  if {$direction eq "OUTPUT" && !$wired} {
+    lappend faults "output $name has no wiring inside"
+  }
+  if {$direction eq "INPUT" && $wired && ![dict exists $kinds GATEAREA]} {
+    lappend faults "input $name is wired inside but has no ANTENNAGATEAREA"
+  }
+  if {$direction eq "INPUT" && !$wired && [dict size $kinds]} {
+    lappend faults "input $name has antenna figures but no wiring inside"
+  }
+  dict incr counts [expr {$wired ? "wired" : "unwired"}]
+}
+record antenna $faults [join [lmap kind {wired unwired} {
+  expr {[dict exists $counts $kind] ? "$kind [dict get $counts $kind]" : "$kind 0"}
 }] {, }]
 
 # SUPPLY PINS

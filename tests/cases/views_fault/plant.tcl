@@ -48,7 +48,21 @@ if {$start < 0 || $end < 0} {
 }
 set face [format "RECT %.3f %.3f %.3f %.3f ;" [expr {$notch_x - $pin_depth}] [expr {$notch_y + 100}] $notch_x [expr {$notch_y + 100.2}]]
 set pin [replace [string range $lef $start $end] {RECT [^;]*;} $face "a pin on the notch"]
-write_view lambro_ce.lef [string replace $lef $start $end $pin]
+set lef [string replace $lef $start $end $pin]
+
+# LEF: AN OUTPUT WITHOUT ITS DIFFUSION AREA, AN INPUT WITHOUT ITS GATE AREA
+proc drop_in_pin {lef name pattern what} {
+  set start [string first "PIN $name\n" $lef]
+  set end [string first "END $name\n" $lef]
+  if {$start < 0 || $end < 0} {
+    error "no pin $name for $what"
+  }
+  set pin [replace [string range $lef $start $end] $pattern "" $what]
+  string replace $lef $start $end $pin
+}
+set lef [drop_in_pin $lef apb_irq {^\s*ANTENNADIFFAREA [^;]*;\n} "an output without its diffusion area"]
+set lef [drop_in_pin $lef {apb_paddr[0]} {^\s*ANTENNAGATEAREA [^;]*;\n} "an input without its gate area"]
+write_view lambro_ce.lef $lef
 
 # SLOW MODEL: A PORT DROPPED
 set model [read_view lambro_ce_slow.lib]
@@ -72,4 +86,4 @@ if {$start < 0} {
   error "no port scan_en to drop"
 }
 write_view lambro_ce_shift_fast.lib [string replace $model $start [group_end $model $start] ""]
-puts "planted six faults in $target"
+puts "planted eight faults in $target"
