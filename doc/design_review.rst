@@ -263,6 +263,8 @@ release 1.1.
      - low
      - No change. They are cumulative ratios of 201.7 to 208.7, which the
        guidance for this kit lets stand up to 220, and the README lists them.
+       On release 1.2's filled GDS the same deck finds seven such gates in
+       the same three macros, at 201.8 to 209.2 (run strict-1.2).
      - ``runs/kit_decks.rst``
    * - R6-1
      - Setup fell from +0.206 to +0.039 ns as the tree grew to 35 levels and

@@ -107,3 +107,68 @@ inside the macros; sign-off's ``antenna`` check passed on the same GDS. We did
 not trace which pin of each macro the four nets enter, nor why the flow's
 antenna repair (OpenROAD's, on the macros' LEF antenna values) left them, and we
 did not repair them.
+
+On release 1.2's filled GDS (run strict-1.2)
+--------------------------------------------
+
+``scripts/kit_decks.sh`` (the body of ``make kit-decks``) on run
+release-1.2-b's ``final.gds``, 2 threads a deck, with the flows of runs
+release-1.2-c and release-1.2-d beside it. Its density half read the GDS
+without the L as boundary and is not used; ``make density`` is the density
+reading of the release.
+
+The stricter antenna deck gave 64 markers, all Ant.b: 14 gate polygons,
+two each of seven gates inside three SRAM macros, repeated on each layer
+from the one where the ratio first passes 200 up to TopMetal2. Each gate has
+0.180 um2 of gate area. The macro pin named is the one nearest the gate (the
+deck reports the gate, not the pin, and the nets were not traced through
+the macros' own wiring, so the name is a guess):
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro instance
+     - gate location (um)
+     - cumulative ratio
+     - from layer
+     - nearest macro pin
+   * - ``u_corr_buf0.u_macro``
+     - 32.7, 217.5 to 220.1
+     - 208.3
+     - Metal3
+     - ``A_DIN[0]`` (7.2 um)
+   * - ``u_history.u_macro``
+     - 1,479.0, 768.9 to 771.5
+     - 206.1
+     - Metal3
+     - ``A_BIST_ADDR[3]`` (44 um)
+   * - ``u_matrix_store.u_macro``
+     - 809.5, 1,445.1 to 1,447.7
+     - 201.8
+     - Metal2
+     - ``A_BIST_BM[30]`` (1.9 um)
+   * - ``u_matrix_store.u_macro``
+     - 533.1, 1,449.3 to 1,451.8
+     - 209.2
+     - Metal4
+     - ``A_DIN[6]`` (6.4 um)
+   * - ``u_matrix_store.u_macro``
+     - 791.6, 1,449.3 to 1,451.8
+     - 206.6
+     - Metal4
+     - ``A_DIN[29]`` (6.4 um)
+   * - ``u_matrix_store.u_macro``
+     - 804.4, 1,449.3 to 1,451.8
+     - 205.0
+     - Metal4
+     - ``A_BIST_DIN[30]`` (6.4 um)
+   * - ``u_matrix_store.u_macro``
+     - 1,210.4, 1,449.3 to 1,451.8
+     - 205.4
+     - Metal4
+     - ``A_DIN[60]`` (6.4 um)
+
+So release 1.2 has seven such gates against release 1.1's four (the ECO
+rounds rerouted nets into the macros), at 201.8 to 209.2 against 200; the
+highest, 209.2, is under the 220 that sign-off's guidance for this kit lets
+stand. Sign-off's ``antenna`` check passed on this GDS. They were not repaired.

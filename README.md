@@ -187,8 +187,9 @@ Release 1.0.1's figures are in `runs/release_1_0_1.rst`.
 ### Power by group
 
 Sign-off's groups on the bench's workload at the typical corner. Release
-1.2's leakage is six times 1.1's; the decap cells that it adds to the rows
-are the likely cause, which was not measured apart. Release
+1.2's leakage is six times 1.1's: summed by cell from sign-off's
+per-instance power of run release-1.2-b, its 96,949 decap cells leak
+0.071 mW of the 0.085 mW, and the other cells 0.014 mW, as in 1.1. Release
 1.0.1's figures are from run shared-ties, whose databases equal release-1's
 byte for byte (release-1 read 35.1 mW).
 
@@ -275,11 +276,13 @@ Nothing is on the pending list, and `signoff/pending` does not exist. What remai
   margin and the third round cover them, and the last round's wires are
   judged only by sign-off.
 - A stricter copy of the kit's antenna deck, which counts a diffusion only on
-  the layers that already join it, finds four gates inside three SRAM macros
-  (`u_corr_buf0`, `u_history`, `u_matrix_store`) at cumulative ratios of 201.7
-  to 208.7 against 200. Sign-off's antenna check passes; we have not traced
-  the four nets or repaired them. Sign-off's DRC treats the macros as black
-  boxes.
+  the layers that already join it, finds seven gates inside three SRAM
+  macros (five in `u_matrix_store`, one each in `u_corr_buf0` and
+  `u_history`) at cumulative ratios of 201.8 to 209.2 against 200 on release
+  1.2's filled GDS (run strict-1.2; release 1.1 had four, at 201.7 to 208.7).
+  Sign-off's guidance for this kit lets ratios up to 220 stand, and sign-off's
+  antenna check passes; we have not traced the nets through the macros or
+  repaired them. Sign-off's DRC treats the macros as black boxes.
 - The LEF abstract carries no antenna figures (no `ANTENNAGATEAREA` on the
   input pins, no `ANTENNADIFFAREA` on the outputs), so the chip's router
   cannot count the gates behind the block's pins. Read on run release-1.2-b's
