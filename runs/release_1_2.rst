@@ -124,6 +124,35 @@ Runs
        applicable: frozen, levels, faults`` in 36 minutes, lock, rebuilt and
        record (17 of 17) passed; the kit's extra DRC rules were not run, as
        for any release of over 10,000 cells.
+   * - ``release-1.2-c``
+     - clean checkout of 8174d2d at a 10-character path, empty ``build/``
+     - The whole flow (2 h 20 min to the views, 8 threads, release-1.2-d
+       beside it), then ``make signoff SIGNOFF_FLAGS=--record`` and ``make
+       update-views``: our own checks passed, ``SIGNOFF PASS lambro_ce: 30
+       passed; not applicable: frozen, levels, faults, record``; lock and
+       rebuilt (6 of 6) passed, goals 3 of 3; ``git status`` clean after.
+   * - ``release-1.2-d``
+     - clean checkout of 8174d2d at a 46-character path, empty ``build/``
+     - The whole flow beside release-1.2-c, then ``make signoff``: ``SIGNOFF
+       PASS lambro_ce: 31 passed; not applicable: frozen, levels, faults``;
+       lock, rebuilt (6 of 6) and record (17 of 17) passed, goals 3 of 3.
+       Setup +0.249 ns, hold +0.081 ns, power 17.456 mW. Its netlist, every
+       checkpoint, filled GDS and views are equal byte for byte to
+       release-1.2-c's and release-1.2-b's (SPEFs but for the date line).
+   * - ``strict-1.2``
+     - release-1.2-b's filled GDS, ``scripts/kit_decks.sh``
+     - The stricter antenna deck: seven gates inside three SRAM macros at
+       cumulative ratios of 201.8 to 209.2 (``kit_decks.rst``).
+   * - ``release-1.2.1-d``
+     - release-1.2-d's checkout and build, pulled to c16198e (the LEF's
+       antenna figures)
+     - ``make signoff SIGNOFF_OUT=build/signoff/lef``: reruns only the
+       abstract, then our own checks and the whole sign-off run. Started
+       14:55 UTC; its result is not in this record.
+   * - ``ci-c16198e``
+     - c16198e, clean clone with an empty HOME
+     - ``ci: 11 passed, 0 failed`` in 13.5 minutes at ``nice 10``, beside
+       the sign-off runs of release-1.2-c and release-1.2-d.
    * - ``ci-83000f3``
      - 83000f3, clean clone with an empty HOME
      - ``ci: 11 passed, 0 failed`` in 11 minutes, the slew report reader's

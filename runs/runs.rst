@@ -312,3 +312,26 @@ without fill.
      - 64,173
      - 989,899
      - release_1_2.rst
+   * - release-1.2-c
+     - 8174d2d, clean checkout at a 10-character path, empty build/, --record
+     - whole flow and sign-off run, SIGNOFF PASS, ``git status`` clean after
+       ``make update-views``
+     - +0.249
+     - 0
+     - +0.081
+     - 0
+     - 0
+     - 64,173
+     - 989,899
+     - release_1_2.rst
+   * - release-1.2-d
+     - 8174d2d, clean checkout at a 46-character path, empty build/
+     - whole flow and sign-off run, SIGNOFF PASS
+     - +0.249
+     - 0
+     - +0.081
+     - 0
+     - 0
+     - 64,173
+     - 989,899
+     - release_1_2.rst

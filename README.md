@@ -13,51 +13,44 @@ our own Yosys and OpenROAD Tcl flow driven by make.
 
 ## Status
 
-Release 1.2 (commit 4de906f), the tape-out base, is the signed-off release:
-fill over the L, spare cells, timing bounded with the fill, and timing views
-of scan shift, with release 1.1's RTL and every figure of 1.1 held. Release
-1.1 (commit fb4ecfb) is the previous one. How the release builds were made,
-and where that differs from a build begun at 4de906f, is stated below.
+Release 1.2 (commit 8174d2d, whose flow inputs, record and views are those
+of 4de906f), the tape-out base, is the signed-off release: fill over the L,
+spare cells, timing bounded with the fill, and timing views of scan shift,
+with release 1.1's RTL and every figure of 1.1 held. Release 1.1 (commit
+fb4ecfb) is the previous one. Commit 8afe6c8 and later add antenna figures
+to the LEF abstract from the same final database; see the open items for
+how far that is signed off.
 
 ### Release 1.2
 
-Run *release-1.2-a* is the whole run: a clean checkout at a 9-character path,
-from an empty `build/`, `make signoff SIGNOFF_FLAGS=--record`, then `make
-update-views`; its record and views are commit 4de906f. Runs *release-1.2-a2*
-(the same checkout, with `--record` and `make update-views`) and
-*release-1.2-b* (a 43-character path, with neither) then ran `make signoff`
-at 4de906f side by side, each beside the locked copy of the limits, and
-`signoff run --release` ran once on release-1.2-b's build
-(*release-1.2-r*, with its own output folder).
+Two clean checkouts of 8174d2d, at a 10-character and a 46-character path,
+each beside the locked copy of the limits and each from an empty `build/`
+(a link to a new, empty folder), ran the whole flow and `make signoff` side
+by side on 8 threads each: *release-1.2-c* with `SIGNOFF_FLAGS=--record`
+and then `make update-views`, *release-1.2-d* with neither.
 
 | run | checkout | result |
 |---|---|---|
-| release-1.2-a | 9-character path, commit 4fc94f5 (cloned at 2887e31; see below), `--record`, then `make update-views` | `SIGNOFF FAIL lambro_ce (not signed off): 29 passed; failed: rebuilt`: the committed views were still run work-1.2d's; every other check passed. Its record and views are commit 4de906f |
-| release-1.2-a2 | the same checkout at commit 4de906f, `--record`, then `make update-views` | `SIGNOFF PASS lambro_ce: 30 passed; not applicable: frozen, levels, faults, record`; lock and rebuilt (6 of 6) passed, goals 3 of 3; the record and the views came out unchanged (`git status` clean) |
-| release-1.2-b | 43-character path, commit 4de906f (cloned at 2887e31; see below), no `update-views` | `SIGNOFF PASS lambro_ce: 31 passed; not applicable: frozen, levels, faults`; lock, rebuilt (6 of 6) and record (17 of 17) passed, goals 3 of 3 |
-| release-1.2-r | release-1.2-b's build, `signoff run --release` | `SIGNOFF PASS lambro_ce: 31 passed; not applicable: frozen, levels, faults`, lock, rebuilt (6 of 6) and record (17 of 17) passed, in 36 minutes; it notes that the kit's extra DRC rules were not run, as for any release of over 10,000 cells (the other three runs ran them) |
+| release-1.2-c | 10-character path, commit 8174d2d, empty `build/`, `--record`, then `make update-views` | `SIGNOFF PASS lambro_ce: 30 passed; not applicable: frozen, levels, faults, record`; lock and rebuilt (6 of 6) passed, goals 3 of 3; the record and the views came out unchanged (`git status` clean) |
+| release-1.2-d | 46-character path, commit 8174d2d, empty `build/`, neither | `SIGNOFF PASS lambro_ce: 31 passed; not applicable: frozen, levels, faults`; lock, rebuilt (6 of 6) and record (17 of 17) passed, goals 3 of 3 |
+| release-1.2-r | release-1.2-b's build (commit 4de906f, equal to release-1.2-c's byte for byte), `signoff run --release` | `SIGNOFF PASS lambro_ce: 31 passed; not applicable: frozen, levels, faults`, in 36 minutes; the kit's extra DRC rules were not run, as for any release of over 10,000 cells (the whole runs ran them) |
 
-How the two builds were made: both checkouts were cloned at 2887e31 and
-began with an empty `build/`. That commit's first version of the ECO
-rounds' driver sizing took one pin's limit for every pin, and in the second
-round sized 589 drivers against an SRAM input's 0.595 ns; both runs were
-stopped there, the fix (4fc94f5, `flow/eco.tcl` alone) was pulled into both
-checkouts, and make reran every stage from the first ECO round, the stages
-before it having equal inputs. The commits from 4fc94f5 to 4de906f add the
-slew report reader's planted fault (a make target of its own), documents,
-and the record and views; no stage's input changed. Every stage of both builds therefore ran with 4de906f's flow
-inputs, but neither checkout of 4de906f began from an empty `build/`. The
-two builds are equal byte for byte: the synthesized netlist, every
-checkpoint from the floorplan to the final database, the filled GDS, the
-netlist view, both mode SDCs and all six committed views; the SPEF views
-differ only in their date line. Their clock-tree and routed checkpoints are
-equal to run work-1.2d's.
+The two builds are equal byte for byte to each other and to the earlier
+release runs release-1.2-a and release-1.2-b (whose builds began empty at
+2887e31 and were rerun from the first ECO round at 4fc94f5; their rows are in
+`runs/release_1_2.rst`): the synthesized netlist, every checkpoint from the
+floorplan to the final database, the filled GDS and all views; the SPEF
+views differ only in their date line. From an empty `build/` to the views
+took 2 hours 20 minutes (detailed routing 30 minutes, the ECO rounds 26, 23
+and 12 minutes, each round's extraction, fill and extraction with fill 11
+to 12 minutes), and `make signoff` about 50 minutes after that, with the
+other checkout's run beside it.
 
 Our own checks passed on the build before each sign-off run: the four-state
 reset check, the floorplan and scan shift checks, the views check and the
 spare and clock reserve checks, each also failing on its planted faults.
 Every figure below is from run release-1.2-a, whose build is release-1.2-a2's;
-release-1.2-b gave the same figures. `runs/release_1_2.rst` has the record.
+release-1.2-b, release-1.2-c and release-1.2-d gave the same figures. `runs/release_1_2.rst` has the record.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -235,10 +228,6 @@ how the tree was chosen, and `runs/clock_gating.rst` which banks were gated.
 
 Nothing is on the pending list, and `signoff/pending` does not exist. What remains is listed plainly:
 
-- The clean checkouts of 4de906f did not begin from an empty `build/` at
-  that commit: their builds began empty at 2887e31 and every stage from the
-  first ECO round on was rebuilt after 4fc94f5 was pulled (see "How the two
-  builds were made" above). A build begun empty at 4de906f has not run.
 - Control mutant 95 (`next_before_k` never reset) was proved equivalent in
   1.0.1 and now survives because its proof runs out of time. Survivors 92,
   101 and 103 (release 1.2's numbering; 100 is set aside by rule) are listed
@@ -283,14 +272,18 @@ Nothing is on the pending list, and `signoff/pending` does not exist. What remai
   Sign-off's guidance for this kit lets ratios up to 220 stand, and sign-off's
   antenna check passes; we have not traced the nets through the macros or
   repaired them. Sign-off's DRC treats the macros as black boxes.
-- The LEF abstract carries no antenna figures (no `ANTENNAGATEAREA` on the
-  input pins, no `ANTENNADIFFAREA` on the outputs), so the chip's router
-  cannot count the gates behind the block's pins. Read on run release-1.2-b's
-  final database: each of the 219 read inputs drives one cell (a buffer or a
-  hold delay cell), and only 22 of them have an antenna diode beside it. The
-  chip's antenna check on its flat GDS sees those gates; a repair at the
-  chip's top does not. Diodes at the inputs before global routing, and the
-  figures in the LEF, are not done.
+- Release 1.2's LEF abstract carries no antenna figures. From commit 8afe6c8
+  the abstract gives each signal pin its net's partial metal and cut areas
+  inside the block, the drivers' and diodes' diffusion and the gate area
+  that it reaches (`doc/integration.rst`, Pins); the views check fails on a
+  missing figure and on two planted faults. That LEF is made from the same
+  final database, and is committed; run release-1.2.1-d (`make signoff` on
+  release-1.2-d's build after pulling it, which reran only the abstract)
+  is the sign-off run of it: see `runs/release_1_2.rst` for its result. The
+  abstract gives no cumulative ratio inside the block
+  (`ANTENNAMAXAREACAR`). Each of the 219 read inputs drives one cell (a
+  buffer or a hold delay cell), and only 22 of them have an antenna diode
+  beside it; diodes at the inputs before global routing are not done.
 - The bench's reference-sequence constants were not compared with the ATSC
   text, which is not on this machine.
 - Release 1.1's timing models cover the functional mode only; for scan
@@ -328,7 +321,7 @@ the ECO rounds' slew report reader (`make check-slew-report-fault`). It took 19.
 clean clone of commit 5f4acf9 with an empty HOME, on the replaced machine,
 while run release-1.1-c was building beside it, and 21.0 minutes at 773be97
 beside the release sign-off run (11.6 minutes at fb4ecfb on the earlier
-machine).
+machine), and 13.5 minutes at c16198e at `nice 10` beside two sign-off runs.
 
 Other targets, all under `build/lambro_ce/` with one checkpoint per stage:
 
