@@ -139,6 +139,12 @@ Runs
        Setup +0.249 ns, hold +0.081 ns, power 17.456 mW. Its netlist, every
        checkpoint, filled GDS and views are equal byte for byte to
        release-1.2-c's and release-1.2-b's (SPEFs but for the date line).
+   * - ``release-1.2-e``
+     - release-1.2-c's checkout and build at 8174d2d
+     - ``signoff run --release`` with its own output folder: ``SIGNOFF PASS
+       lambro_ce: 31 passed; not applicable: frozen, levels, faults`` in 32
+       minutes, lock, rebuilt and record passed; the kit's extra DRC rules
+       were not run, as for any release of over 10,000 cells.
    * - ``strict-1.2``
      - release-1.2-b's filled GDS, ``scripts/kit_decks.sh``
      - The stricter antenna deck: seven gates inside three SRAM macros at

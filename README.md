@@ -27,12 +27,14 @@ Two clean checkouts of 8174d2d, at a 10-character and a 46-character path,
 each beside the locked copy of the limits and each from an empty `build/`
 (a link to a new, empty folder), ran the whole flow and `make signoff` side
 by side on 8 threads each: *release-1.2-c* with `SIGNOFF_FLAGS=--record`
-and then `make update-views`, *release-1.2-d* with neither.
+and then `make update-views`, *release-1.2-d* with neither. `signoff run
+--release` then ran once on release-1.2-c's build (*release-1.2-e*).
 
 | run | checkout | result |
 |---|---|---|
 | release-1.2-c | 10-character path, commit 8174d2d, empty `build/`, `--record`, then `make update-views` | `SIGNOFF PASS lambro_ce: 30 passed; not applicable: frozen, levels, faults, record`; lock and rebuilt (6 of 6) passed, goals 3 of 3; the record and the views came out unchanged (`git status` clean) |
 | release-1.2-d | 46-character path, commit 8174d2d, empty `build/`, neither | `SIGNOFF PASS lambro_ce: 31 passed; not applicable: frozen, levels, faults`; lock, rebuilt (6 of 6) and record (17 of 17) passed, goals 3 of 3 |
+| release-1.2-e | release-1.2-c's checkout and build at 8174d2d, `signoff run --release` with its own output folder | `SIGNOFF PASS lambro_ce: 31 passed; not applicable: frozen, levels, faults`, in 32 minutes; the kit's extra DRC rules were not run, as for any release of over 10,000 cells (the whole runs ran them) |
 | release-1.2-r | release-1.2-b's build (commit 4de906f, equal to release-1.2-c's byte for byte), `signoff run --release` | `SIGNOFF PASS lambro_ce: 31 passed; not applicable: frozen, levels, faults`, in 36 minutes; the kit's extra DRC rules were not run, as for any release of over 10,000 cells (the whole runs ran them) |
 
 The two builds are equal byte for byte to each other and to the earlier
