@@ -152,9 +152,12 @@ Runs
    * - ``release-1.2.1-d``
      - release-1.2-d's checkout and build, pulled to c16198e (the LEF's
        antenna figures)
-     - ``make signoff SIGNOFF_OUT=build/signoff/lef``: reruns only the
-       abstract, then our own checks and the whole sign-off run. Started
-       14:55 UTC; its result is not in this record.
+     - ``make signoff SIGNOFF_OUT=build/signoff/lef``: only the abstract
+       reran; our own checks passed (the views check read 366 wired pins
+       with figures and failed on its eight planted faults), and ``SIGNOFF
+       PASS lambro_ce: 31 passed; not applicable: frozen, levels, faults``,
+       rebuilt 6 of 6 with the new LEF equal to the committed one, record 17
+       of 17.
    * - ``ci-c16198e``
      - c16198e, clean clone with an empty HOME
      - ``ci: 11 passed, 0 failed`` in 13.5 minutes at ``nice 10``, beside

@@ -18,8 +18,8 @@ of 4de906f), the tape-out base, is the signed-off release: fill over the L,
 spare cells, timing bounded with the fill, and timing views of scan shift,
 with release 1.1's RTL and every figure of 1.1 held. Release 1.1 (commit
 fb4ecfb) is the previous one. Commit 8afe6c8 and later add antenna figures
-to the LEF abstract from the same final database; see the open items for
-how far that is signed off.
+to the LEF abstract from the same final database, signed off by run
+release-1.2.1-d (see the open items).
 
 ### Release 1.2
 
@@ -280,8 +280,11 @@ Nothing is on the pending list, and `signoff/pending` does not exist. What remai
   that it reaches (`doc/integration.rst`, Pins); the views check fails on a
   missing figure and on two planted faults. That LEF is made from the same
   final database, and is committed; run release-1.2.1-d (`make signoff` on
-  release-1.2-d's build after pulling it, which reran only the abstract)
-  is the sign-off run of it: see `runs/release_1_2.rst` for its result. The
+  release-1.2-d's build pulled to c16198e, which reran only the abstract)
+  gave `SIGNOFF PASS lambro_ce: 31 passed; not applicable: frozen, levels,
+  faults`, rebuilt 6 of 6 (the new LEF equal to the committed one) and
+  record 17 of 17. It is one run on a build that did not begin empty at that
+  commit. The
   abstract gives no cumulative ratio inside the block
   (`ANTENNAMAXAREACAR`). Each of the 219 read inputs drives one cell (a
   buffer or a hold delay cell), and only 22 of them have an antenna diode
