@@ -89,20 +89,24 @@ r(n) = -1 for b = 0.
    * - 4 to 514
      - PN511
      - x(k + 9) = x(k + 7) ^ x(k + 6) ^ x(k + 4) ^ x(k + 3) ^ x(k + 1) ^ x(k),
-       with x(0) to x(8) = 0, 1, 0, 0, 0, 0, 0, 0, 0; b(4 + k) = x(k)
+       with x(0) to x(8) = 0, 0, 0, 0, 0, 0, 0, 1, 0; b(4 + k) = x(k)
    * - 515 to 577, 578 to 640, 641 to 703
      - three PN63
-     - y(k + 6) = y(k + 1) ^ y(k), with y(0) to y(5) = 1, 0, 0, 1, 1, 1;
+     - y(k + 6) = y(k + 1) ^ y(k), with y(0) to y(5) = 1, 1, 1, 0, 0, 1;
        b(515 + 63 i + k) = y(k), and the middle copy (i = 1) is inverted in an
        odd field
    * - 704 to 727
      - VSB mode
      - 0000 1111 0101 1010 0101 1010, first bit first
 
-The generator polynomials and seeds follow the field-sync description of ATSC
-A/53 Part 2 (Field sync). The standard's text is not on this machine, so the
-bit patterns above were not compared with its tables. They are this block's
-definition, and the reference model and the bench use the same one.
+The recurrences and first bits give the sequences that ATSC A/53 Part 2
+(Field sync) transmits. Its PN511 begins 0000 0001 0111 1111 1100 1010 1010
+1110 0110 0110 and its PN63 begins 1110 0100 1011 0111 0110 0110 1010 1111
+1100 0001, and the reference model's generators are tested against these 40
+bits each. Note that the table lists output bits, not the shift registers'
+pre-load values (010000000 and 100111), which would start PN511 13 bits and
+PN63 12 bits early. The 24 VSB mode bits have not been compared with the
+standard, whose text is not on this machine.
 
 Capture
 -------

@@ -30,7 +30,7 @@ VSB_MODE = tuple(int(bit) for bit in "000011110101101001011010")
 
 
 def pn511(count=511):
-    x = [0, 1, 0, 0, 0, 0, 0, 0, 0]
+    x = [0, 0, 0, 0, 0, 0, 0, 1, 0]
     while len(x) < count:
         k = len(x) - 9
         x.append(x[k + 7] ^ x[k + 6] ^ x[k + 4] ^ x[k + 3] ^ x[k + 1] ^ x[k])
@@ -38,7 +38,7 @@ def pn511(count=511):
 
 
 def pn63(count=63):
-    y = [1, 0, 0, 1, 1, 1]
+    y = [1, 1, 1, 0, 0, 1]
     while len(y) < count:
         k = len(y) - 6
         y.append(y[k + 1] ^ y[k])

@@ -40,6 +40,19 @@ def test_pn511_period_and_autocorrelation():
     assert {periodic_autocorrelation(y[:63], shift) for shift in range(1, 63)} == {-1}
 
 
+# First 40 bits of each sequence as ATSC A/53 Part 2 (Field sync) prints them.
+A53_PN511_START = "0000 0001 0111 1111 1100 1010 1010 1110 0110 0110"
+A53_PN63_START = "1110 0100 1011 0111 0110 0110 1010 1111 1100 0001"
+
+
+def test_sequences_start_as_transmitted():
+    assert "".join(map(str, model.pn511(40))) == A53_PN511_START.replace(" ", "")
+    assert "".join(map(str, model.pn63(40))) == A53_PN63_START.replace(" ", "")
+    bits = model.reference_bits(False)
+    assert bits[4:44] == model.pn511(40)
+    assert bits[515:555] == model.pn63(40)
+
+
 def test_autocorrelation_energy():
     for field_odd in (False, True):
         table = model.autocorrelation(model.reference(field_odd))

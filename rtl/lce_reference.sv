@@ -20,8 +20,8 @@ module lce_reference
   // end of the sequence: x(510), x(0) to x(7) for PN511 and y(62), y(0) to y(4)
   // for PN63. Both are periodic over their whole span, so the PN63 window runs on
   // across the three copies without a reload.
-  localparam logic [8:0] PN511_END = 9'b0_0000_0100;
-  localparam logic [5:0] PN63_END = 6'b11_0010;
+  localparam logic [8:0] PN511_END = 9'b1_0000_0000;
+  localparam logic [5:0] PN63_END = 6'b00_1110;
   // Bit j is position 704 + j.
   localparam logic [23:0] MODE_BITS = 24'b0101_1010_0101_1010_1111_0000;
   localparam int LAST_POSITION = REF_LENGTH - 1;
