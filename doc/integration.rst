@@ -471,9 +471,10 @@ Resets, BIST and scan
   before the APB side has seen the core leave it, ends with ``apb_pslverr``.
 * The BIST port reaches the five macros and is synchronous to ``clk``. Set
   ``bist_sel`` first, then raise ``bist_en``, and change ``bist_sel`` only
-  while ``bist_en`` is low. Accesses are taken from the third cycle after
-  ``bist_en`` rises. The block inserts the idle cycle that the macros need on
-  each side of a ``bist_en`` change itself.
+  while ``bist_en`` is low. With ``bist_en`` high from cycle r, an access
+  presented in cycle r + 2 or later is taken, and one in r or r + 1 is
+  dropped. The block inserts the idle cycle that the macros need on each side
+  of a ``bist_en`` change itself.
 * While ``bist_en`` is high the estimator is frozen, an estimate in progress is
   abandoned with ``STATUS.ABANDONED``, and the tap link stays idle. All
   history slots are invalidated, so taps are sent again only after two new
@@ -524,7 +525,7 @@ segment, K must satisfy
    K \ge \left\lceil \frac{1535\,S/Q + 25000 + 2000}{S} \right\rceil
 
 At the nominal S = 8,890 and Q = 832 this gives K = 5, the reset value. K is
-at most 63, so with one symbol a cycle a segment must hold at least 430
+at most 63, so with one symbol a cycle a segment must hold at least 453
 symbols. If K is too small for the segments that arrive, the estimate is late
 at strobe K. The block then repeats the previous burst word for word and sets
 ``STATUS.LATE``, and it never reads a half-written history slot. The

@@ -266,7 +266,9 @@ their accesses take wait states.
        completes or is abandoned), [1] LATE, [2] OVERRUN, [3] MISSED,
        [4] ABANDONED,
        [5] PIVOT (each sticky, write 1 to clear), [15:8] slot-valid flags
-       (RO), [18:16] slot of the last estimate (RO)
+       (RO), [18:16] slot of the last estimate (RO). OVERRUN is set by every
+       strobe that meets a burst, and LATE by every late strobe, each on its
+       own
    * - 0x018
      - ``ESTIMATE_CYCLES``
      - core
@@ -279,8 +281,10 @@ their accesses take wait states.
      - core
      - RO
      - 0
-     - the word held for the next burst, ``tap_index`` = (offset - 0x100) / 4:
-       [25:16] delay, [15:0] amplitude
+     - the word that the current pair sends at the next strobe, ``tap_index`` =
+       (offset - 0x100) / 4: [25:16] delay, [15:0] amplitude; a new pair shows
+       from its first strobe. Free while the current pair is not valid, and 0
+       from a core reset until the first pair starts
    * - 0x400 to 0x7FC
      - ``HISTORY[0..255]``
      - core
@@ -318,8 +322,9 @@ A master may hold an access phase through the end of ``apb_rst_n``, with
 address, direction and data unchanged. The register file then takes it as a
 new transfer at the fifth rising edge of ``apb_clk`` after ``apb_rst_n`` rises.
 Two of these edges pass the reset synchronizer and two refill the crossing
-synchronizers, and a release that meets an edge can add one. The transfer
-completes like any other:
+synchronizers, and a release that meets an edge can add one. A transfer whose
+setup phase ends before that fifth edge is taken at it in the same way. Either
+transfer completes like any other:
 
 * a read of an APB-domain register returns its reset value, and completes at
   the sixth edge;
@@ -371,8 +376,9 @@ BIST port
 
 The BIST port is registered on both sides. An access presented in cycle c
 reaches the selected macro in cycle c + 2, and read data is on ``bist_dout``
-from cycle c + 5 until the next BIST read. Accesses are taken from the third
-cycle after ``bist_en`` rises, and an access presented earlier is dropped.
+from cycle c + 5 until the next BIST read. With ``bist_en`` high from cycle r,
+an access presented in cycle r + 2 or later is taken, and one in r or r + 1 is
+dropped.
 ``bist_bm`` bit i set writes data bit i. ``bist_sel`` values 5 to 7 select no
 macro, and reads then return 0.
 

@@ -41,8 +41,9 @@ The estimate must be complete within 25,000 cycles of the last captured symbol
 
 The equalizer runs one field plus K segments late. The burst sent at segment
 strobe m of field F carries the taps for segment m - K of field F - 1,
-interpolated between E(F - 1) and E(F). While m < K it carries the last K
-segments of field F - 2, interpolated between E(F - 2) and E(F - 1).
+interpolated between E(F - 1) and E(F). While m < K the previous pair runs
+on, so with equal segment counts it carries the last K segments of field
+F - 2, interpolated between E(F - 2) and E(F - 1).
 
 K is the configuration field ``CONFIG.K`` (6 bits, reset value 5). The schedule
 holds when K segment periods cover the capture tail, the estimate and the
@@ -52,9 +53,13 @@ interpolator's reload. With S cycles a segment and Q symbols a segment:
 
    K \ge \left\lceil \frac{1535\,S/Q + 25000 + 2000}{S} \right\rceil
 
-At the nominal S = 8,890 and Q = 832 this gives K = 5 with about 3,000 cycles
-to spare. Because K is at most 63, one symbol a cycle needs segments of at
-least 430 symbols; with Q = 512 the rule asks for K = 56.
+At the nominal S = 8,890 and Q = 832 this gives K = 5 with 5 x 8,890 - 43,402 =
+1,048 cycles to spare. Because K is at most 63, one symbol a cycle needs
+ceil(28,535 / Q) <= 63, that is segments of at least 453 symbols; with Q = 512
+the rule asks for K = 56.
+
+A field with no strobe K (N <= K) never sends its pair. The current pair runs
+on through the next field's strobes 0 to K - 1.
 
 Late estimate
 ~~~~~~~~~~~~~
@@ -68,7 +73,8 @@ would have reached (m - K). When no pair was being sent (after a reset or
 BIST), no burst is repeated. ``STATUS.LATE`` is set at each such strobe while
 E(F - 1) is valid, that is, whenever the pair could have been sent but its end
 estimate was not ready. A history slot is never read before its estimate has
-been written in full.
+been written in full. A field that gets no estimate is late at its strobe K in
+the same way, until the next pair is set up.
 
 Reference sequence
 ------------------
@@ -286,8 +292,9 @@ The matrix store holds four Q1.14 values a word, value q in bits
    * - 0xD0 to 0xDF
      - rcp(D(j)) in bits [17:0] of word 0xD0 + j
 
-Values on and above the diagonal of both copies of L read zero. The Gram build
-takes 142 cycles and the solve 1,091, whatever the data.
+In both copies of L, the values on and above the diagonal read zero in every
+word that holds a value below it. Words that hold none are not written. The
+Gram build takes 142 cycles and the solve 1,091, whatever the data.
 
 Interpolator
 ------------
@@ -363,8 +370,9 @@ at word address 32 f + 2 i + w for pick i:
    * - w = 1
      - [23:0] slope s of ``tap_index`` i of the pair that ends with E(F)
 
-Unlisted bits of both words are 0. The first field sync after a core reset
-is field 0, in slot 0.
+Unlisted bits of both words are 0. When E(F - 1) is not valid, bits [23:0] of
+the slope words are free. The first field sync after a core reset is field 0,
+in slot 0.
 
 Eight slot-valid flags in flops, cleared by ``rst_n``, say which slots hold an
 estimate made since the last reset. The field counter F advances at every
@@ -425,7 +433,8 @@ cycle before and after ``A_BIST_EN`` changes, so ``lce_bist`` holds ``A_MEN``
 and ``A_BIST_MEN`` low for one cycle on each side of a change. While
 ``bist_en`` is high the core is frozen: capture stops, an estimate in progress
 is abandoned and ``STATUS.ABANDONED`` is set, and ``tap_valid`` stays low.
-``bist_sel`` may change only while ``bist_en`` is low.
+``bist_sel`` may change only while ``bist_en`` is low. A field sync while
+``bist_en`` is high starts no capture, sets ``STATUS.MISSED`` and advances F.
 
 Arithmetic summary
 ------------------
@@ -666,7 +675,7 @@ wires without new extraction.
 
 The estimate takes ceil(768 / LANES) passes of 727 + LANES cycles. ``LANES``
 is 30, set from the first synthesis (the run record of the lane-count trial
-gives the counts), so the correlation takes 26 passes (19,709 cycles). The
+gives the counts), so the correlation takes 26 passes (19,682 cycles). The
 Gram build takes 142 cycles, the solve 1,091 and the interpolator's set-up
 about 1,000, so an estimate takes about 22,000 cycles against the
 25,000-cycle deadline.
