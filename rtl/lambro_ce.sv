@@ -350,6 +350,7 @@ module lambro_ce
   lce_gram u_gram (
     .clk        (clk),
     .rst_n      (core_rst_n),
+    .capture_start(capture_start),
     .start      (gram_start),
     .freeze     (freeze),
     .test_enable(scan_en),

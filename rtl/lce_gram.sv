@@ -4,6 +4,7 @@ module lce_gram
 (
   input  logic                        clk,
   input  logic                        rst_n,
+  input  logic                        capture_start,
   input  logic                        start,
   input  logic                        freeze,
   input  logic                        test_enable,
@@ -58,6 +59,7 @@ module lce_gram
   logic signed [LAG_BITS:0]   lag_difference;
   logic [LAG_BITS-1:0]        distance;
 
+  logic signed [Q_BITS-1:0]   estimate_loading;  // LOADING of the field being estimated
   logic signed [Q_BITS-1:0]   acorr_value;
   logic signed [SCALED_BITS-1:0] diagonal_loading;
   logic signed [SCALED_BITS-1:0] scaled;
@@ -85,6 +87,17 @@ module lce_gram
     .test_enable(test_enable),
     .gated_clk  (datapath_clk)
   );
+
+  // LOADING OF THIS ESTIMATE
+  // Taken the cycle after the field sync that starts the capture, once that sync
+  // has copied staging to the active value. A field sync that misses during the
+  // capture or the estimate still updates the active value, but only the next
+  // estimate uses it.
+  always_ff @(posedge clk) begin
+    if (capture_start) begin
+      estimate_loading <= loading;
+    end
+  end
 
   // ENTRY ORDER
   // Column by column, row groups from the diagonal down, skipping rows above the diagonal.
@@ -207,7 +220,7 @@ module lce_gram
   end
 
   assign acorr_value = tag_data.half ? table_dout[31:16] : table_dout[15:0];
-  assign diagonal_loading = tag_data.diagonal ? SCALED_BITS'(signed'(loading)) : '0;
+  assign diagonal_loading = tag_data.diagonal ? SCALED_BITS'(estimate_loading) : '0;
   assign scaled = (SCALED_BITS'(acorr_value) <<< 4) + diagonal_loading;
   assign entry_value = (scaled > SCALED_BITS'(32767)) ? 16'sd32767
                      : (scaled < -SCALED_BITS'(32768)) ? -16'sd32768
