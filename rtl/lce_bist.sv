@@ -38,6 +38,7 @@ module lce_bist (
   logic [8:0]  addr_port;
   logic [63:0] din_port;
   logic [63:0] bm_port;
+  logic        access_macro_side;  // an access at the macro pins, with or without a macro selected
   logic [2:0]  read_select;
   logic [1:0]  read_pending;   // a BIST read one and two cycles after it reached the macro pins
   logic [63:0] read_data;
@@ -90,6 +91,7 @@ module lce_bist (
     if (!rst_n) begin
       macro_bist_en <= '0;
       macro_bist_men <= '0;
+      access_macro_side <= 1'b0;
       func_hold <= 1'b0;
       freeze <= 1'b0;
     end else begin
@@ -97,6 +99,7 @@ module lce_bist (
         macro_bist_en[i] <= enable_delay[1] && (select == 3'(i));
         macro_bist_men[i] <= men_port && (&enable_delay) && (select == 3'(i));
       end
+      access_macro_side <= men_port && (&enable_delay);
       func_hold <= |enable_delay;
       freeze <= |enable_delay;
     end
@@ -129,14 +132,15 @@ module lce_bist (
 
   // READ DATA
   // bist_dout changes only with a BIST read, so it stays defined after reset
-  // while the macros' outputs are not.
+  // while the macros' outputs are not. A read with no macro selected loads it
+  // with zero in the same cycle as a macro read would.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_select <= '0;
       read_pending <= '0;
     end else begin
       read_select <= select;
-      read_pending <= {read_pending[0], (|macro_bist_men) && macro_bist_ren};
+      read_pending <= {read_pending[0], access_macro_side && macro_bist_ren};
     end
   end
 
