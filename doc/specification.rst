@@ -207,6 +207,11 @@ plus the loading: the solved amplitude of that path is h in Q1.14 when the
 loading is zero. A negative loading is accepted, which lets a test build a
 near-singular matrix.
 
+An estimate is built with one ``LOADING``, the value made active by the field
+sync that started its capture. A field sync that arrives during that capture
+or estimate still copies staging to the active value, and the next estimate
+uses it.
+
 The Gram builder reads the 136 table values that it needs, one word a cycle,
 and writes G and c into ``u_matrix_store``.
 
