@@ -296,7 +296,9 @@ Pairing
 ~~~~~~~
 
 A pair joins a start estimate S = E(F - 1) and an end estimate T = E(F) and
-serves field F - 1, whose segment count is N. Taps pair by equal lag:
+serves field F - 1, whose segment count is N. N is taken at the field sync of
+F, which starts the capture of E(F), and stays with that estimate however many
+field syncs pass before it completes. Taps pair by equal lag:
 
 * For each lag in the union of the lags of S and T, a(start) is its amplitude
   in S or 0, and a(end) its amplitude in T or 0.

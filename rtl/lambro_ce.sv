@@ -435,6 +435,7 @@ module lambro_ce
     .setup_done    (setup_done),
     .segment_strobe(segment_strobe_middle),
     .field_sync    (field_sync_middle),
+    .capture_start (capture_start),
     .k             (k),
     .slot_clear    (slot_clear),
     .slot_index    (slot_index),

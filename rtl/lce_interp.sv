@@ -17,6 +17,7 @@ module lce_interp
   // Field timing
   input  logic                       segment_strobe,
   input  logic                       field_sync,
+  input  logic                       capture_start,
   input  logic [K_BITS-1:0]          k,
   input  logic                       slot_clear,
   input  logic [2:0]                 slot_index,
@@ -87,7 +88,7 @@ module lce_interp
   logic                        strobe;
   logic [COUNT_BITS-1:0]       segment_number;      // m of the last strobe
   logic [COUNT_BITS-1:0]       segment_count;
-  logic [COUNT_BITS-1:0]       field_segments;      // N of the previous field
+  logic [COUNT_BITS-1:0]       capture_segments;    // N of the field before the captured one
   logic [COUNT_BITS-1:0]       next_number;
   logic                        at_k;
   logic                        before_k;            // this strobe is strobe K - 1
@@ -343,12 +344,12 @@ module lce_interp
 
   always_ff @(posedge since_clk or negedge rst_n) begin
     if (!rst_n) begin
-      field_segments <= '0;
+      capture_segments <= '0;
       segments_since_k <= '0;
       wait_slot <= '0;
     end else if (strobe) begin
-      if (field_sync) begin
-        field_segments <= segment_count;
+      if (capture_start) begin
+        capture_segments <= segment_count;
       end
       if (at_k) begin
         segments_since_k <= '0;
@@ -519,7 +520,7 @@ module lce_interp
         end_slot <= estimate_slot;
         start_slot <= estimate_slot - 3'd1;
         start_valid <= slot_valid[estimate_slot - 3'd1];
-        pair_segments <= (field_segments == '0) ? COUNT_BITS'(1) : field_segments;
+        pair_segments <= (capture_segments == '0) ? COUNT_BITS'(1) : capture_segments;
         matched <= '0;
         pending_ready <= 1'b0;
       end else begin
