@@ -373,6 +373,12 @@ estimate made since the last reset. The field counter F advances at every
 field sync, and slot F mod 8 has its flag cleared at that field sync, whether
 or not a capture starts. The flag is set only when the estimate is completely
 written.
+With short fields the field sync of a slot can come round again while its
+estimate still runs. That estimate completes as usual (``apb_irq``,
+``ESTIMATE_CYCLES`` and the slot in ``STATUS``), but its slot stays invalid and
+no pair is made from it. In the same way a pair is never switched in, and sends
+no further burst, once a field sync of either of its two slots has passed since
+it was set up, even when a later estimate sets that slot's flag again.
 All eight flags are cleared when ``bist_en`` rises, because BIST can overwrite
 the history.
 

@@ -100,6 +100,15 @@ module lce_interp
   logic                        number_clk;
   logic                        since_clk;
 
+  // Slot reuse
+  logic [2:0]                  capture_slot;
+  logic                        end_cleared;
+  logic                        start_cleared;
+  logic                        end_reused;          // the captured slot's field sync has come round again
+  logic                        start_reused;        // and that of the slot before it
+  logic                        pending_cleared;
+  logic                        current_stale;       // a slot of the current pair was cleared since its switch
+
   // Rings
   logic                        active;              // bank that holds the current pair
   logic                        building;            // bank the set-up works on, always !active
@@ -361,18 +370,57 @@ module lce_interp
   end
 
   // SLOT FLAGS
+  // With short fields a slot can come round again while its estimate still
+  // runs. That estimate then leaves its slot invalid, and no pair is made
+  // from it, because a slot number alone no longer says which field it holds.
+  assign end_cleared = slot_clear && (slot_index == capture_slot);
+  assign start_cleared = slot_clear && (slot_index == capture_slot - 3'd1);
+  assign pending_cleared = slot_clear && ((slot_index == pending_slot) || (slot_index == pending_slot - 3'd1));
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      capture_slot <= '0;
+      end_reused <= 1'b0;
+      start_reused <= 1'b0;
+    end else if (capture_start) begin
+      capture_slot <= slot_index;
+      end_reused <= 1'b0;
+      start_reused <= 1'b0;
+    end else begin
+      if (end_cleared) begin
+        end_reused <= 1'b1;
+      end
+      if (start_cleared) begin
+        start_reused <= 1'b1;
+      end
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       slot_valid <= '0;
     end else if (freeze || clear_all) begin
       slot_valid <= '0;
     end else begin
-      if (setup_state == SETUP_FINISH) begin
+      if (setup_state == SETUP_FINISH && !end_reused) begin
         slot_valid[end_slot] <= 1'b1;
       end
       if (slot_clear) begin
         slot_valid[slot_index] <= 1'b0;
       end
+    end
+  end
+
+  // Flags of a later estimate in the same two slots must not revive the
+  // current pair.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      current_stale <= 1'b0;
+    end else if (switch_now || switch_late) begin
+      current_stale <= 1'b0;
+    end else if (freeze || clear_all
+                 || (slot_clear && ((slot_index == current_slot) || (slot_index == current_slot - 3'd1)))) begin
+      current_stale <= 1'b1;
     end
   end
 
@@ -491,7 +539,7 @@ module lce_interp
       multiplier <= '0;
     end else begin
       setup_done <= 1'b0;
-      if (switch_now || switch_late) begin
+      if (switch_now || switch_late || pending_cleared) begin
         pending_ready <= 1'b0;
       end
       if (return_tag == TAG_SETUP) begin
@@ -647,7 +695,7 @@ module lce_interp
           end
           SETUP_FINISH: begin
             setup_done <= 1'b1;
-            pending_ready <= 1'b1;
+            pending_ready <= !(end_reused || start_reused || end_cleared || start_cleared);
             pending_slot <= end_slot;
             pending_segments <= pair_segments;
             setup_state <= SETUP_IDLE;
@@ -881,10 +929,12 @@ module lce_interp
   // The bookkeeping of a burst waits for burst_end, a cycle after its last
   // word, so that tap_ready only turns the ring and loads the output stage.
   assign burst_busy = tap_valid || start_pending;
-  assign current_pair_valid = current_loaded && slot_valid[current_slot] && slot_valid[current_slot - 3'd1];
+  assign current_pair_valid = current_loaded && !current_stale && slot_valid[current_slot] && slot_valid[current_slot - 3'd1];
   assign pending_pair_valid = slot_valid[pending_slot] && slot_valid[pending_slot - 3'd1];
   assign quiet = !burst_busy && !burst_end && !pass_active && !freeze;
-  assign switch_now = strobe && at_k && pending_ready && (pending_slot == slot_now) && quiet;
+  // With K = 0 strobe K is the field sync, where a pair still pending for the
+  // new field's slot is eight fields old.
+  assign switch_now = strobe && at_k && pending_ready && (pending_slot == slot_now) && !slot_clear && quiet;
   assign switch_late = !strobe && waiting && pending_ready && (pending_slot == wait_slot) && quiet;
 
   // below_cap (held_index + 1 < N) is kept in a register from the next values,

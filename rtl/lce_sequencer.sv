@@ -80,16 +80,14 @@ module lce_sequencer (
 
   assign slot_index = field_count;
 
-  // A capture can start in the cycle of its field sync, before the count moves.
+  // capture_start follows its field sync by one cycle, so the count has
+  // already moved to the captured field. A field sync in that same cycle
+  // belongs to the next field, which is missed.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       capture_slot <= 3'd0;
     end else if (capture_start) begin
-      if (field_sync) begin
-        capture_slot <= field_count + 3'd1;
-      end else begin
-        capture_slot <= field_count;
-      end
+      capture_slot <= field_count;
     end
   end
 
