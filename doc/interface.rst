@@ -296,6 +296,12 @@ their accesses take wait states.
 * an access to a core-domain register that starts while ``rst_n`` is asserted
   or meets it, or that starts before the APB side has seen the core leave
   reset (Transfers gives the edge). ``apb_prdata`` is then 0.
+* a read of ``HISTORY`` that the core side answers while ``bist_en`` freezes
+  the core, that is from the second ``clk`` cycle after ``bist_en`` is first
+  sampled high to the fourth after it is last sampled high. This holds for a
+  read that is waiting for the history macro when the freeze begins, one that
+  arrives during the freeze, and one whose macro read returns during it.
+  ``apb_prdata`` is then 0.
 
 Transfers
 ~~~~~~~~~
@@ -365,6 +371,9 @@ Where requests meet
        ``apb_irq``, all slot-valid flags clear
    * - segment strobe during a burst
      - no burst for that strobe, ``STATUS.OVERRUN``
+   * - APB read of ``HISTORY`` and ``bist_en``
+     - a read answered during the freeze ends with ``apb_pslverr`` (Registers);
+       one answered before it returns the word
 
 BIST port
 ---------

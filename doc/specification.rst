@@ -433,6 +433,9 @@ cycle before and after ``A_BIST_EN`` changes, so ``lce_bist`` holds ``A_MEN``
 and ``A_BIST_MEN`` low for one cycle on each side of a change. While
 ``bist_en`` is high the core is frozen: capture stops, an estimate in progress
 is abandoned and ``STATUS.ABANDONED`` is set, and ``tap_valid`` stays low.
+A ``HISTORY`` read that meets the freeze ends with an error, as the interface
+document gives under Registers, because the macro takes no functional access
+then.
 ``bist_sel`` may change only while ``bist_en`` is low.
 
 Arithmetic summary

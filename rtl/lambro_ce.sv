@@ -421,6 +421,7 @@ module lambro_ce
   logic        window_history;
   logic [7:0]  window_address;
   logic        window_valid;
+  logic        window_error;
   logic [31:0] window_data;
 
   lce_interp u_interp (
@@ -460,6 +461,7 @@ module lambro_ce
     .window_history(window_history),
     .window_address(window_address),
     .window_valid  (window_valid),
+    .window_error  (window_error),
     .window_data   (window_data)
   );
 
@@ -517,6 +519,7 @@ module lambro_ce
     .window_history (window_history),
     .window_address (window_address),
     .window_valid   (window_valid),
+    .window_error   (window_error),
     .window_data    (window_data)
   );
 

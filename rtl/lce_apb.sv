@@ -33,6 +33,7 @@ module lce_apb (
   output logic        window_history,
   output logic [7:0]  window_address,
   input  logic        window_valid,
+  input  logic        window_error,
   input  logic [31:0] window_data
 );
 
@@ -93,6 +94,7 @@ module lce_apb (
   logic        apb_down_seen;
   logic        done_pending;
   logic [31:0] response_data;
+  logic        response_error;
   logic        acknowledge_sync;
   logic        core_up_sync;
   logic [1:0]  settle;            // synchronizers refilled after the APB reset
@@ -242,7 +244,8 @@ module lce_apb (
             launched <= 1'b1;
           end else if (access_answered) begin
             apb_pready <= 1'b1;
-            apb_prdata <= apb_pwrite ? 32'd0 : response_data;
+            apb_pslverr <= response_error;
+            apb_prdata <= (apb_pwrite || response_error) ? 32'd0 : response_data;
             state <= IDLE;
           end
         end
@@ -378,6 +381,7 @@ module lce_apb (
     .apb_down_seen  (apb_down_seen),
     .done_pending   (done_pending),
     .response_data  (response_data),
+    .response_error (response_error),
     .field_sync     (field_sync),
     .k              (k),
     .loading        (loading),
@@ -396,6 +400,7 @@ module lce_apb (
     .window_history (window_history),
     .window_address (window_address),
     .window_valid   (window_valid),
+    .window_error   (window_error),
     .window_data    (window_data)
   );
 

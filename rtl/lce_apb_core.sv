@@ -16,6 +16,7 @@ module lce_apb_core (
   output logic        apb_down_seen,
   output logic        done_pending,
   output logic [31:0] response_data,
+  output logic        response_error,
 
   // Core side
   input  logic        field_sync,
@@ -36,6 +37,7 @@ module lce_apb_core (
   output logic        window_history,
   output logic [7:0]  window_address,
   input  logic        window_valid,
+  input  logic        window_error,
   input  logic [31:0] window_data
 );
 
@@ -181,12 +183,14 @@ module lce_apb_core (
 
   always_ff @(posedge clk) begin
     if (state == EXECUTE) begin
+      response_error <= 1'b0;
       if (address == WORD_CYCLES) begin
         response_data <= {16'd0, estimate_cycles};
       end else begin
         response_data <= status_word;
       end
     end else if (state == WINDOW && window_valid) begin
+      response_error <= window_error;
       response_data <= window_data;
     end
   end

@@ -48,6 +48,7 @@ module lce_interp
   input  logic                       window_history,
   input  logic [7:0]                 window_address,
   output logic                       window_valid,
+  output logic                       window_error,
   output logic [31:0]                window_data
 );
 
@@ -1219,8 +1220,9 @@ module lce_interp
 
   // WINDOW
   // A TAP read picks the tap from the ring at its current turn. A history
-  // read under BIST is answered with the wrapper's held word, so the register
-  // access still ends.
+  // read that is still pending under BIST, or returns during it, ends with an
+  // error, because the macro drops a functional read once func_hold is up and
+  // its wrapper then returns the word of the last read.
   always_comb begin
     logic [3:0] turn;
     turn = '0;
@@ -1240,9 +1242,11 @@ module lce_interp
       window_is_history <= 1'b0;
       window_held_address <= '0;
       window_valid <= 1'b0;
+      window_error <= 1'b0;
       tap_taken <= 1'b0;
     end else begin
       window_valid <= 1'b0;
+      window_error <= 1'b0;
       if (window_request) begin
         window_pending <= 1'b1;
         window_is_history <= window_history;
@@ -1253,11 +1257,13 @@ module lce_interp
       end else if (window_abandon) begin
         window_pending <= 1'b0;
         window_valid <= 1'b1;
+        window_error <= 1'b1;
       end else if (window_read) begin
         window_pending <= 1'b0;
       end
       if (return_tag == TAG_WINDOW) begin
         window_valid <= 1'b1;
+        window_error <= freeze;
       end
       if (tap_taken) begin
         tap_taken <= 1'b0;
@@ -1283,8 +1289,6 @@ module lce_interp
     end else if (tap_taken) begin
       window_data <= current_loaded ? {6'd0, lag_of(tap_entry), segment_amp(acc_of(tap_entry))} : 32'd0;
     end else if (return_tag == TAG_WINDOW) begin
-      window_data <= history_dout;
-    end else if (window_abandon) begin
       window_data <= history_dout;
     end
   end

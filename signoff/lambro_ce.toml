@@ -53,7 +53,7 @@ reason = "request, acknowledge, reset-state and estimate-done levels of the regi
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_apb.request_kind", "u_apb.request_address", "u_apb.request_data", "u_apb.response_data"]
+from = ["u_apb.request_kind", "u_apb.request_address", "u_apb.request_data", "u_apb.response_data", "u_apb.response_error"]
 reason = "held unchanged while the handshake is busy, and loaded by the receiving side only after its synchronized request or acknowledge"
 
 # STRUCTURE
