@@ -308,7 +308,9 @@ Pairing
 ~~~~~~~
 
 A pair joins a start estimate S = E(F - 1) and an end estimate T = E(F) and
-serves field F - 1, whose segment count is N. Taps pair by equal lag:
+serves field F - 1, whose segment count is N. N is taken at the field sync of
+F, which starts the capture of E(F), and stays with that estimate however many
+field syncs pass before it completes. Taps pair by equal lag:
 
 * For each lag in the union of the lags of S and T, a(start) is its amplitude
   in S or 0, and a(end) its amplitude in T or 0.
@@ -384,6 +386,12 @@ estimate made since the last reset. The field counter F advances at every
 field sync, and slot F mod 8 has its flag cleared at that field sync, whether
 or not a capture starts. The flag is set only when the estimate is completely
 written.
+With short fields the field sync of a slot can come round again while its
+estimate still runs. That estimate completes as usual (``apb_irq``,
+``ESTIMATE_CYCLES`` and the slot in ``STATUS``), but its slot stays invalid and
+no pair is made from it. In the same way a pair is never switched in, and sends
+no further burst, once a field sync of either of its two slots has passed since
+it was set up, even when a later estimate sets that slot's flag again.
 All eight flags are cleared when ``bist_en`` rises, because BIST can overwrite
 the history.
 
@@ -438,7 +446,9 @@ cycle before and after ``A_BIST_EN`` changes, so ``lce_bist`` holds ``A_MEN``
 and ``A_BIST_MEN`` low for one cycle on each side of a change. While
 ``bist_en`` is high the core is frozen: capture stops, an estimate in progress
 is abandoned and ``STATUS.ABANDONED`` is set, and ``tap_valid`` stays low.
-``bist_sel`` may change only while ``bist_en`` is low. A field sync while
+A ``HISTORY`` read that meets the freeze ends with an error, as the interface
+document gives under Registers, because the macro takes no functional access
+then. ``bist_sel`` may change only while ``bist_en`` is low. A field sync while
 ``bist_en`` is high starts no capture, sets ``STATUS.MISSED`` and advances F.
 
 Arithmetic summary

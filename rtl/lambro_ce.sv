@@ -422,6 +422,7 @@ module lambro_ce
   logic        window_history;
   logic [7:0]  window_address;
   logic        window_valid;
+  logic        window_error;
   logic [31:0] window_data;
 
   lce_interp u_interp (
@@ -436,6 +437,7 @@ module lambro_ce
     .setup_done    (setup_done),
     .segment_strobe(segment_strobe_middle),
     .field_sync    (field_sync_middle),
+    .capture_start (capture_start),
     .k             (k),
     .slot_clear    (slot_clear),
     .slot_index    (slot_index),
@@ -460,6 +462,7 @@ module lambro_ce
     .window_history(window_history),
     .window_address(window_address),
     .window_valid  (window_valid),
+    .window_error  (window_error),
     .window_data   (window_data)
   );
 
@@ -517,6 +520,7 @@ module lambro_ce
     .window_history (window_history),
     .window_address (window_address),
     .window_valid   (window_valid),
+    .window_error   (window_error),
     .window_data    (window_data)
   );
 

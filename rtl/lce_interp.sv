@@ -17,6 +17,7 @@ module lce_interp
   // Field timing
   input  logic                       segment_strobe,
   input  logic                       field_sync,
+  input  logic                       capture_start,
   input  logic [K_BITS-1:0]          k,
   input  logic                       slot_clear,
   input  logic [2:0]                 slot_index,
@@ -47,6 +48,7 @@ module lce_interp
   input  logic                       window_history,
   input  logic [7:0]                 window_address,
   output logic                       window_valid,
+  output logic                       window_error,
   output logic [31:0]                window_data
 );
 
@@ -87,7 +89,7 @@ module lce_interp
   logic                        strobe;
   logic [COUNT_BITS-1:0]       segment_number;      // m of the last strobe
   logic [COUNT_BITS-1:0]       segment_count;
-  logic [COUNT_BITS-1:0]       field_segments;      // N of the previous field
+  logic [COUNT_BITS-1:0]       capture_segments;    // N of the field before the captured one
   logic [COUNT_BITS-1:0]       next_number;
   logic                        at_k;
   logic                        before_k;            // this strobe is strobe K - 1
@@ -98,6 +100,15 @@ module lce_interp
   logic [2:0]                  slot_now;
   logic                        number_clk;
   logic                        since_clk;
+
+  // Slot reuse
+  logic [2:0]                  capture_slot;
+  logic                        end_cleared;
+  logic                        start_cleared;
+  logic                        end_reused;          // the captured slot's field sync has come round again
+  logic                        start_reused;        // and that of the slot before it
+  logic                        pending_cleared;
+  logic                        current_stale;       // a slot of the current pair was cleared since its switch
 
   // Rings
   logic                        active;              // bank that holds the current pair
@@ -343,12 +354,12 @@ module lce_interp
 
   always_ff @(posedge since_clk or negedge rst_n) begin
     if (!rst_n) begin
-      field_segments <= '0;
+      capture_segments <= '0;
       segments_since_k <= '0;
       wait_slot <= '0;
     end else if (strobe) begin
-      if (field_sync) begin
-        field_segments <= segment_count;
+      if (capture_start) begin
+        capture_segments <= segment_count;
       end
       if (at_k) begin
         segments_since_k <= '0;
@@ -360,18 +371,57 @@ module lce_interp
   end
 
   // SLOT FLAGS
+  // With short fields a slot can come round again while its estimate still
+  // runs. That estimate then leaves its slot invalid, and no pair is made
+  // from it, because a slot number alone no longer says which field it holds.
+  assign end_cleared = slot_clear && (slot_index == capture_slot);
+  assign start_cleared = slot_clear && (slot_index == capture_slot - 3'd1);
+  assign pending_cleared = slot_clear && ((slot_index == pending_slot) || (slot_index == pending_slot - 3'd1));
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      capture_slot <= '0;
+      end_reused <= 1'b0;
+      start_reused <= 1'b0;
+    end else if (capture_start) begin
+      capture_slot <= slot_index;
+      end_reused <= 1'b0;
+      start_reused <= 1'b0;
+    end else begin
+      if (end_cleared) begin
+        end_reused <= 1'b1;
+      end
+      if (start_cleared) begin
+        start_reused <= 1'b1;
+      end
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       slot_valid <= '0;
     end else if (freeze || clear_all) begin
       slot_valid <= '0;
     end else begin
-      if (setup_state == SETUP_FINISH) begin
+      if (setup_state == SETUP_FINISH && !end_reused) begin
         slot_valid[end_slot] <= 1'b1;
       end
       if (slot_clear) begin
         slot_valid[slot_index] <= 1'b0;
       end
+    end
+  end
+
+  // Flags of a later estimate in the same two slots must not revive the
+  // current pair.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      current_stale <= 1'b0;
+    end else if (switch_now || switch_late) begin
+      current_stale <= 1'b0;
+    end else if (freeze || clear_all
+                 || (slot_clear && ((slot_index == current_slot) || (slot_index == current_slot - 3'd1)))) begin
+      current_stale <= 1'b1;
     end
   end
 
@@ -490,7 +540,7 @@ module lce_interp
       multiplier <= '0;
     end else begin
       setup_done <= 1'b0;
-      if (switch_now || switch_late) begin
+      if (switch_now || switch_late || pending_cleared) begin
         pending_ready <= 1'b0;
       end
       if (return_tag == TAG_SETUP) begin
@@ -519,7 +569,7 @@ module lce_interp
         end_slot <= estimate_slot;
         start_slot <= estimate_slot - 3'd1;
         start_valid <= slot_valid[estimate_slot - 3'd1];
-        pair_segments <= (field_segments == '0) ? COUNT_BITS'(1) : field_segments;
+        pair_segments <= (capture_segments == '0) ? COUNT_BITS'(1) : capture_segments;
         matched <= '0;
         pending_ready <= 1'b0;
       end else begin
@@ -646,7 +696,7 @@ module lce_interp
           end
           SETUP_FINISH: begin
             setup_done <= 1'b1;
-            pending_ready <= 1'b1;
+            pending_ready <= !(end_reused || start_reused || end_cleared || start_cleared);
             pending_slot <= end_slot;
             pending_segments <= pair_segments;
             setup_state <= SETUP_IDLE;
@@ -880,10 +930,12 @@ module lce_interp
   // The bookkeeping of a burst waits for burst_end, a cycle after its last
   // word, so that tap_ready only turns the ring and loads the output stage.
   assign burst_busy = tap_valid || start_pending;
-  assign current_pair_valid = current_loaded && slot_valid[current_slot] && slot_valid[current_slot - 3'd1];
+  assign current_pair_valid = current_loaded && !current_stale && slot_valid[current_slot] && slot_valid[current_slot - 3'd1];
   assign pending_pair_valid = slot_valid[pending_slot] && slot_valid[pending_slot - 3'd1];
   assign quiet = !burst_busy && !burst_end && !pass_active && !freeze;
-  assign switch_now = strobe && at_k && pending_ready && (pending_slot == slot_now) && quiet;
+  // With K = 0 strobe K is the field sync, where a pair still pending for the
+  // new field's slot is eight fields old.
+  assign switch_now = strobe && at_k && pending_ready && (pending_slot == slot_now) && !slot_clear && quiet;
   assign switch_late = !strobe && waiting && pending_ready && (pending_slot == wait_slot) && quiet;
 
   // below_cap (held_index + 1 < N) is kept in a register from the next values,
@@ -1168,8 +1220,9 @@ module lce_interp
 
   // WINDOW
   // A TAP read picks the tap from the ring at its current turn. A history
-  // read under BIST is answered with the wrapper's held word, so the register
-  // access still ends.
+  // read that is still pending under BIST, or returns during it, ends with an
+  // error, because the macro drops a functional read once func_hold is up and
+  // its wrapper then returns the word of the last read.
   always_comb begin
     logic [3:0] turn;
     turn = '0;
@@ -1189,9 +1242,11 @@ module lce_interp
       window_is_history <= 1'b0;
       window_held_address <= '0;
       window_valid <= 1'b0;
+      window_error <= 1'b0;
       tap_taken <= 1'b0;
     end else begin
       window_valid <= 1'b0;
+      window_error <= 1'b0;
       if (window_request) begin
         window_pending <= 1'b1;
         window_is_history <= window_history;
@@ -1202,11 +1257,13 @@ module lce_interp
       end else if (window_abandon) begin
         window_pending <= 1'b0;
         window_valid <= 1'b1;
+        window_error <= 1'b1;
       end else if (window_read) begin
         window_pending <= 1'b0;
       end
       if (return_tag == TAG_WINDOW) begin
         window_valid <= 1'b1;
+        window_error <= freeze;
       end
       if (tap_taken) begin
         tap_taken <= 1'b0;
@@ -1232,8 +1289,6 @@ module lce_interp
     end else if (tap_taken) begin
       window_data <= current_loaded ? {6'd0, lag_of(tap_entry), segment_amp(acc_of(tap_entry))} : 32'd0;
     end else if (return_tag == TAG_WINDOW) begin
-      window_data <= history_dout;
-    end else if (window_abandon) begin
       window_data <= history_dout;
     end
   end
