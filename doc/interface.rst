@@ -205,7 +205,10 @@ until it moves.
   segment index advances, and ``STATUS.OVERRUN`` is set. The least strobe
   spacing that sends every burst is 24 cycles with ``tap_ready`` high.
 * No burst is sent while either estimate of the current pair is invalid,
-  while ``bist_en`` is high, or while ``rst_n`` is asserted.
+  while ``bist_en`` is high, or while ``rst_n`` is asserted. A rise of
+  ``bist_en`` ends a burst as ``rst_n`` does: ``tap_valid`` is low from cycle
+  r + 3, r being the first cycle with ``bist_en`` high, whether or not its word
+  has moved, and the burst is not resumed.
 * A late estimate repeats the previous burst word for word and sets
   ``STATUS.LATE``.
 
@@ -345,8 +348,18 @@ edges pass the reset synchronizer, two carry the APB half's sign that it has
 seen the reset, and the fifth sets the ready flag. The APB half samples the
 flag through two flops, so a core-domain access whose setup phase ends at the
 third rising edge of ``apb_clk`` after that ``clk`` edge, or later, is answered
-normally. One whose setup phase ends earlier gets ``apb_pslverr``. After a shorter reset the core
-half waits until the APB half has seen the reset, which can take longer.
+normally. One whose setup phase ends earlier gets ``apb_pslverr``. After a
+shorter reset the core half waits until the APB half has seen the reset, which
+can take longer.
+
+A core reset that begins and ends while ``apb_rst_n`` is asserted is seen by
+the APB half at the fifth rising edge of ``apb_clk`` after ``apb_rst_n``
+rises. The core half is ready at the third rising edge of ``clk`` after that
+edge, and a core-domain access whose setup phase ends at the third rising edge
+of ``apb_clk`` after that ``clk`` edge, or later, is answered normally. One
+whose setup phase ends earlier gets ``apb_pslverr``. With the two clocks at
+their nominal periods this is the eighth or the ninth edge after ``apb_rst_n``
+rises, and one more when the release meets an edge.
 
 Where requests meet
 -------------------
