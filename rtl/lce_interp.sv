@@ -186,7 +186,8 @@ module lce_interp
   logic [2:0]                  queue_flight;
   logic                        queue_pop;
   logic                        queue_push;
-  logic                        queue_full;
+  logic [3:0]                  queue_level;         // slopes held and in flight
+  logic                        queue_ready;         // every slope of a turn arrives before its word
   logic                        queue_clock_enable;
   logic [3:0]                  fetch_index;
   logic [2:0]                  fetch_slot;
@@ -211,28 +212,43 @@ module lce_interp
   logic                        waiting;             // pair for wait_slot not yet switched in
   logic [2:0]                  wait_slot;
   logic                        switch_now;
-  logic                        switch_late;
+  logic                        switch_ready;        // registered: the pending pair can switch in at the next strobe
+  logic                        switch_ready_next;
+  logic                        repeating;           // waiting for a late set-up, repeating the last burst
+  logic                        deferred;            // waiting only because strobe K found the link closed
+  logic [COUNT_BITS-1:0]       pending_held;        // segment index of the pending accumulators
+  logic [COUNT_BITS-1:0]       pending_target;      // segment index the pending pair must switch in at
+  logic                        pending_below_cap;
+  logic                        pending_free;
+  logic                        pending_start;
+  logic                        completion_owed;     // a late set-up completes once its pair has caught up
+  logic                        completion_now;
   logic                        below_cap;           // registered: held_index + 1 < N
   logic [COUNT_BITS-1:0]       held_next;
   logic [COUNT_BITS-1:0]       segments_next;
   logic                        quiet;               // no burst, pass or bookkeeping in hand
   logic                        pass_active;         // a step pass: one turn of the ring without a burst
+  logic                        pass_pending;        // the pass turns the pending bank
+  logic                        pass_current;
   logic [3:0]                  pass_count;
   logic [2:0]                  pass_steps;          // segments the step pass moves on: 1, 2 or 4
   logic [2:0]                  steps_owed;
   logic [COUNT_BITS-1:0]       steps_to_cap;
   logic [SLOPE_BITS-1:0]       slope_head;
-  logic [SLOPE_BITS-1:0]       slope_added;
-  logic                        needs_queue;
-  logic                        queue_filled;        // the queue has been full since its restart
-  logic                        burst_pop;           // the burst in hand uses the queue
-  logic                        burst_add;           // and adds its slopes
+  logic [SLOPE_BITS-1:0]       slope_shifted;
+  logic [SLOPE_BITS-1:0]       slope_current;
+  logic [SLOPE_BITS-1:0]       slope_pending;
+  logic                        burst_pop;           // the burst in hand adds slopes from the queue
   logic                        burst_step;          // and leaves the accumulators one segment on
   logic                        step_start;
   logic                        step_free;
 
   // Output stage
   logic                        start_pending;
+  logic                        link_open;           // registered: a strobe now can start its burst next cycle
+  logic                        link_free;
+  logic [2:0]                  link_hold;           // cycles the link stays closed after a burst
+  logic                        burst_wanted;
   logic                        burst_advance;
   logic                        start_burst;
   logic                        burst_busy;
@@ -489,8 +505,8 @@ module lce_interp
       pending_index <= '0;
       multiplier <= '0;
     end else begin
-      setup_done <= 1'b0;
-      if (switch_now || switch_late) begin
+      setup_done <= completion_now;
+      if (switch_now) begin
         pending_ready <= 1'b0;
       end
       if (return_tag == TAG_SETUP) begin
@@ -645,7 +661,6 @@ module lce_interp
             end
           end
           SETUP_FINISH: begin
-            setup_done <= 1'b1;
             pending_ready <= 1'b1;
             pending_slot <= end_slot;
             pending_segments <= pair_segments;
@@ -774,6 +789,10 @@ module lce_interp
       default: begin
       end
     endcase
+    if (pass_active && pass_pending) begin
+      pending_out = building ? current_step[1] : current_step[0];
+      pending_rotate = queue_count != '0;
+    end
     if (freeze) begin
       pending_rotate = 1'b0;
     end
@@ -801,10 +820,12 @@ module lce_interp
   // The current pair's slopes are read ahead from the history in tap order
   // and used as the ring turns. With the port given to these reads first,
   // five entries cover the three-cycle read at one word taken a cycle
-  // without looking at this cycle's tap_ready.
-  assign queue_full = (queue_count == 3'(QUEUE_DEPTH));
-  assign slope_read = fetch_enable && !fetch_restart && !freeze
-                   && ({1'b0, queue_count} + {1'b0, queue_flight} < 4'(QUEUE_DEPTH));
+  // without looking at this cycle's tap_ready. A turn that starts popping
+  // in the cycle after the queue holds or has asked for four slopes never
+  // finds it empty.
+  assign queue_level = {1'b0, queue_count} + {1'b0, queue_flight};
+  assign queue_ready = fetch_enable && !fetch_restart && (queue_level >= 4'd4);
+  assign slope_read = fetch_enable && !fetch_restart && !freeze && (queue_level < 4'(QUEUE_DEPTH));
   assign queue_push = (return_tag == TAG_SLOPE) && (read_generation[2] == fetch_generation);
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -816,10 +837,8 @@ module lce_interp
       fetch_enable <= 1'b0;
       fetch_generation <= 1'b0;
       fetch_ahead <= 1'b0;
-      queue_filled <= 1'b0;
     end else if (fetch_restart || freeze) begin
-      queue_filled <= 1'b0;
-      fetch_ahead <= !freeze && !switch_now && !switch_late;
+      fetch_ahead <= !freeze;
       queue_count <= '0;
       queue_flight <= '0;
       fetch_index <= '0;
@@ -827,11 +846,8 @@ module lce_interp
       fetch_enable <= !freeze;
       fetch_generation <= !fetch_generation;
     end else begin
-      if (estimate_valid || switch_now || switch_late) begin
+      if (estimate_valid || switch_now) begin
         fetch_ahead <= 1'b0;
-      end
-      if (queue_full) begin
-        queue_filled <= 1'b1;
       end
       queue_flight <= queue_flight + 3'(slope_read) - 3'(queue_push);
       queue_count <= queue_count + 3'(queue_push) - 3'(queue_pop);
@@ -872,31 +888,55 @@ module lce_interp
   end
 
   // PAIR SWITCH AND SEGMENT INDEX
-  // A pair switches in at strobe K when it is set up and the link is quiet,
-  // and otherwise as soon as it is ready and the link is quiet, at the segment
-  // index of the next strobe. The accumulators move one segment per turn of
-  // the ring, during a burst or in a separate pass, and never move after the
-  // burst of strobe K - 1, so a late strobe K repeats that burst exactly.
-  // The bookkeeping of a burst waits for burst_end, a cycle after its last
-  // word, so that tap_ready only turns the ring and loads the output stage.
+  // A pair switches in at a strobe: at strobe K when it is set up, and after
+  // strobe K went without it, at the first strobe that finds it set up with
+  // its accumulators at that strobe's segment index. The pending bank is
+  // stepped to that index by passes of its own while the link repeats the
+  // last burst. The accumulators move one segment per turn of the ring,
+  // during a burst or in a separate pass, and never move after the burst of
+  // strobe K - 1, so a late strobe K repeats that burst exactly. The
+  // bookkeeping of a burst waits for burst_end, a cycle after its last word,
+  // so that tap_ready only turns the ring and loads the output stage.
   assign burst_busy = tap_valid || start_pending;
   assign current_pair_valid = current_loaded && slot_valid[current_slot] && slot_valid[current_slot - 3'd1];
   assign pending_pair_valid = slot_valid[pending_slot] && slot_valid[pending_slot - 3'd1];
   assign quiet = !burst_busy && !burst_end && !pass_active && !freeze;
-  assign switch_now = strobe && at_k && pending_ready && (pending_slot == slot_now) && quiet;
-  assign switch_late = !strobe && waiting && pending_ready && (pending_slot == wait_slot) && quiet;
+  assign deferred = waiting && !repeating;
+  assign switch_now = strobe && switch_ready && link_open
+                   && (at_k ? (pending_slot == slot_now) : (waiting && pending_slot == wait_slot));
+
+  // The link and switch decisions are registered a cycle ahead of the strobe
+  // that uses them, so the strobe meets only two flops on its way to
+  // start_pending. Nothing that either one looks at can change in the strobe's
+  // own cycle without a strobe in the cycle before.
+  assign link_free = !strobe && !burst_busy && !burst_end && (link_hold == '0) && !pass_current
+                  && ((held_index == target_index) || !current_pair_valid) && !freeze;
+
+  assign pending_target = (waiting && wait_slot == pending_slot) ? segments_since_k + 1'b1 : '0;
+  assign pending_below_cap = ({1'b0, pending_held} + 1'b1) < {1'b0, pending_segments};
+  assign switch_ready_next = pending_ready && !strobe && !pass_active && !estimate_valid && !freeze
+                          && fetch_ahead && fetch_enable && !fetch_restart && (fetch_slot == pending_slot)
+                          && (queue_level >= 4'd2) && (pending_held == (next_is_k ? '0 : pending_target));
+
+  // A set-up that strobe K has missed completes only when its pair can switch in.
+  assign completion_now = !freeze && !estimate_valid
+                       && ((setup_state == SETUP_FINISH && !(waiting && repeating && wait_slot == end_slot)
+                            && !(strobe && at_k && slot_now == end_slot))
+                           || (completion_owed && switch_ready));
 
   // below_cap (held_index + 1 < N) is kept in a register from the next values,
   // to keep the compare out of the burst start.
   always_comb begin
     held_next = held_index;
     segments_next = current_segments;
-    if (switch_now || switch_late) begin
-      held_next = pending_index;
+    if (switch_now) begin
+      held_next = pending_held;
       segments_next = pending_segments;
-    end else if (step_free || (burst_end && burst_step)) begin
+    end else if (step_free) begin
+      held_next = target_index;
+    end else if (burst_end && burst_step) begin
       held_next = held_index + 1'b1;
-    end else if (pass_active && queue_count != '0 && pass_count == 4'd15) begin
+    end else if (pass_current && queue_count != '0 && pass_count == 4'd15) begin
       held_next = held_index + COUNT_BITS'(pass_steps);
     end
   end
@@ -905,7 +945,7 @@ module lce_interp
   // when that burst is over, so the burst keeps the words of its own strobe.
   // A skip, a start and the end of a burst can fall in one cycle, so the
   // steps add.
-  assign skip = strobe && !waiting && !at_k && !before_k && (burst_busy || !current_pair_valid);
+  assign skip = strobe && !waiting && !at_k && !before_k && (!link_open || !current_pair_valid);
 
   always_comb begin
     logic [COUNT_BITS:0] sum;
@@ -913,28 +953,38 @@ module lce_interp
         + (burst_end ? {1'b0, owed} : '0);
     target_next = sum[COUNT_BITS] ? '1 : sum[COUNT_BITS-1:0];
     if (switch_now) begin
-      target_next = '0;
-    end else if (switch_late) begin
-      target_next = segments_since_k + 1'b1;
+      target_next = pending_held;
     end
   end
 
   // Steps past N - 1 leave the accumulators alone and need no pass. A step
   // pass moves one, two or four segments at once, short of N - 1, so a run of
   // skipped strobes costs few turns of the ring. A power of two keeps the
-  // slope multiple a shift.
+  // slope multiple a shift. The pending bank is stepped the same way, from
+  // a queue filled with its own slopes.
   assign queue_mine = fetch_enable && !fetch_ahead && (fetch_slot == current_slot);
-  assign step_free = !pass_active && !tap_valid && !burst_end && (held_index < target_index)
+  assign step_free = !pass_current && !tap_valid && !burst_end && (held_index < target_index)
                   && (!current_loaded || !below_cap);
   assign step_start = !pass_active && !tap_valid && !burst_end && (held_index < target_index)
                    && current_loaded && below_cap && queue_mine && !freeze;
   assign steps_to_cap = current_segments - 1'b1 - held_index;
+  assign pending_free = pending_ready && !pass_active && (pending_held < pending_target) && !pending_below_cap;
+  assign pending_start = pending_ready && !pass_active && (pending_held < pending_target) && pending_below_cap
+                      && fetch_ahead && fetch_enable && !fetch_restart && (fetch_slot == pending_slot)
+                      && !estimate_valid && !freeze;
 
   always_comb begin
     logic [COUNT_BITS-1:0] room;
-    room = target_index - held_index;
-    if (steps_to_cap < room) begin
-      room = steps_to_cap;
+    logic [COUNT_BITS-1:0] cap;
+    if (pending_start) begin
+      room = pending_target - pending_held;
+      cap = pending_segments - 1'b1 - pending_held;
+    end else begin
+      room = target_index - held_index;
+      cap = steps_to_cap;
+    end
+    if (cap < room) begin
+      room = cap;
     end
     if (room >= COUNT_BITS'(4)) begin
       steps_owed = 3'd4;
@@ -954,14 +1004,20 @@ module lce_interp
       target_index <= '0;
       owed <= '0;
       waiting <= 1'b0;
+      repeating <= 1'b0;
       current_loaded <= 1'b0;
       current_slot <= '0;
       current_segments <= '0;
+      pending_held <= '0;
+      completion_owed <= 1'b0;
+      switch_ready <= 1'b0;
+      link_open <= 1'b0;
+      link_hold <= '0;
       pass_active <= 1'b0;
+      pass_pending <= 1'b0;
       pass_count <= '0;
       pass_steps <= '0;
       burst_pop <= 1'b0;
-      burst_add <= 1'b0;
       burst_step <= 1'b0;
       burst_end <= 1'b0;
       late <= 1'b0;
@@ -971,7 +1027,7 @@ module lce_interp
       overrun <= 1'b0;
       burst_end <= word_taken && tap_last && !freeze;
       target_index <= target_next;
-      if (switch_now || switch_late || freeze) begin
+      if (switch_now || freeze) begin
         owed <= '0;
       end else if (burst_end) begin
         owed <= COUNT_BITS'(skip && burst_busy);
@@ -979,9 +1035,18 @@ module lce_interp
         owed <= owed + 1'b1;
       end
 
+      // Link window
+      link_open <= link_free;
+      switch_ready <= switch_ready_next;
+      if (burst_end) begin
+        link_hold <= 3'd4;
+      end else if (link_hold != '0) begin
+        link_hold <= link_hold - 1'b1;
+      end
+
       held_index <= held_next;
       below_cap <= ({1'b0, held_next} + 1'b1) < {1'b0, segments_next};
-      if (switch_now || switch_late) begin
+      if (switch_now) begin
         active <= !active;
         building <= active;
         waiting <= 1'b0;
@@ -990,16 +1055,30 @@ module lce_interp
         current_segments <= pending_segments;
       end
 
-      if (start_burst) begin
-        burst_pop <= queue_full && queue_mine;
-        burst_add <= burst_advance && queue_full && queue_mine && below_cap;
-        burst_step <= burst_advance && ((queue_full && queue_mine) || !below_cap);
+      // Pending accumulators
+      if (setup_state == SETUP_FINISH && !freeze && !estimate_valid) begin
+        pending_held <= pending_index;
+      end else if (pending_free) begin
+        pending_held <= pending_target;
+      end else if (pass_active && pass_pending && queue_count != '0 && pass_count == 4'd15) begin
+        pending_held <= pending_held + COUNT_BITS'(pass_steps);
+      end
+      if (freeze || estimate_valid || completion_now) begin
+        completion_owed <= 1'b0;
+      end else if (setup_state == SETUP_FINISH) begin
+        completion_owed <= 1'b1;
       end
 
-      if (freeze) begin
+      if (start_burst) begin
+        burst_pop <= burst_advance && queue_ready && queue_mine && below_cap;
+        burst_step <= burst_advance && ((queue_ready && queue_mine) || !below_cap);
+      end
+
+      if (freeze || (estimate_valid && pass_pending)) begin
         pass_active <= 1'b0;
-      end else if (step_start) begin
+      end else if (step_start || pending_start) begin
         pass_active <= 1'b1;
+        pass_pending <= pending_start;
         pass_count <= '0;
         pass_steps <= steps_owed;
       end else if (pass_active && queue_count != '0) begin
@@ -1009,14 +1088,16 @@ module lce_interp
         end
       end
 
+      // Strobe K that finds its pair set up but the link closed switches at
+      // a later strobe, and the strobes in between send nothing.
       if (strobe && at_k && !switch_now) begin
         waiting <= 1'b1;
-        late <= slot_valid[slot_now - 3'd1] && !(pending_ready && pending_slot == slot_now);
-      end else if (strobe && !at_k && waiting && slot_valid[wait_slot - 3'd1]
-                   && !(pending_ready && pending_slot == wait_slot)) begin
+        repeating <= !(pending_ready && pending_slot == slot_now) || link_open;
+        late <= slot_valid[slot_now - 3'd1] && (!(pending_ready && pending_slot == slot_now) || link_open);
+      end else if (strobe && !at_k && waiting && repeating && !switch_now && slot_valid[wait_slot - 3'd1]) begin
         late <= 1'b1;
       end
-      if (strobe && burst_busy) begin
+      if (strobe && current_pair_valid && !(link_open && burst_wanted)) begin
         overrun <= 1'b1;
       end
     end
@@ -1024,51 +1105,52 @@ module lce_interp
 
   // The current bank turns on every word taken, or once a cycle in a step
   // pass while the queue has a slope.
-  assign current_rotate = !freeze && (word_taken || (pass_active && queue_count != '0));
+  assign pass_current = pass_active && !pass_pending;
+  assign current_rotate = !freeze && (word_taken || (pass_current && queue_count != '0));
   assign queue_pop = (word_taken && burst_pop) || (pass_active && queue_count != '0);
   assign slope_head = queue[0];
 
   always_comb begin
-    slope_added = '0;
-    if (pass_active) begin
-      case (pass_steps)
-        3'd2: slope_added = {slope_head[SLOPE_BITS-2:0], 1'b0};
-        3'd4: slope_added = {slope_head[SLOPE_BITS-3:0], 2'b00};
-        default: slope_added = slope_head;
-      endcase
-    end else if (burst_add) begin
-      slope_added = slope_head;
-    end
+    case (pass_steps)
+      3'd2: slope_shifted = {slope_head[SLOPE_BITS-2:0], 1'b0};
+      3'd4: slope_shifted = {slope_head[SLOPE_BITS-3:0], 2'b00};
+      default: slope_shifted = slope_head;
+    endcase
   end
 
-  // Each bank has its own adder, so the bank select is not in front of it.
-  assign current_step[0] = {lag_of(bank_head[0]), acc_of(bank_head[0]) + slope_added, 2'b00};
-  assign current_step[1] = {lag_of(bank_head[1]), acc_of(bank_head[1]) + slope_added, 2'b00};
+  assign slope_current = pass_current ? slope_shifted : (burst_pop ? slope_head : '0);
+  assign slope_pending = (pass_active && pass_pending) ? slope_shifted : '0;
 
-  // The queue is refilled for a new pair at its switch, or ahead of strobe K
-  // once the burst of strobe K - 1 is over, so a pair that switches in on time
-  // steps through its first burst.
+  // Each bank has its own adder, so the bank select is not in front of it.
+  assign current_step[0] = {lag_of(bank_head[0]), acc_of(bank_head[0]) + (active ? slope_pending : slope_current), 2'b00};
+  assign current_step[1] = {lag_of(bank_head[1]), acc_of(bank_head[1]) + (active ? slope_current : slope_pending), 2'b00};
+
+  // The queue is filled with the pending pair's slopes ahead of strobe K
+  // once the burst of strobe K - 1 is over, or as soon as its set-up is done
+  // after strobe K has gone without it. Repeated bursts do not use the queue.
   always_comb begin
     fetch_restart = 1'b0;
     restart_slot = fetch_slot;
-    if (switch_now || switch_late) begin
-      fetch_restart = !fetch_ahead || (fetch_slot != pending_slot) || !fetch_enable;
-      restart_slot = pending_slot;
-    end else if (next_is_k && !strobe && pending_ready && pending_slot == field_slot && !fetch_ahead
-                 && quiet && held_index == target_index) begin
-      fetch_restart = 1'b1;
-      restart_slot = pending_slot;
+    if (pending_ready && !fetch_ahead && !strobe && !estimate_valid) begin
+      if (next_is_k && pending_slot == field_slot && quiet && held_index == target_index) begin
+        fetch_restart = 1'b1;
+        restart_slot = pending_slot;
+      end else if (waiting && pending_slot == wait_slot && !pass_active && !(burst_busy && burst_pop)) begin
+        fetch_restart = 1'b1;
+        restart_slot = pending_slot;
+      end
     end
   end
 
   // OUTPUT STAGE
-  // tap_ready only enables the output registers and turns the ring. A burst
-  // that moves the accumulators on waits for a full queue, which only happens
-  // right after a step pass. Just after a switch the queue is still filling,
-  // so that burst goes without it and a step pass follows.
-  assign needs_queue = burst_advance && current_loaded && below_cap && queue_mine && queue_filled;
-  assign start_burst = start_pending && !tap_valid && !burst_end && !pass_active && (held_index == target_index)
-                    && (queue_full || !needs_queue) && !freeze;
+  // tap_ready only enables the output registers and turns the ring. The
+  // burst is decided at the strobe and starts in the next cycle: link_open
+  // already holds that the accumulators are at the strobe's segment index
+  // and that no burst or pass is in hand. A burst moves the accumulators on
+  // when the queue is ready for a whole turn, and otherwise a step pass
+  // follows it.
+  assign burst_wanted = switch_now ? pending_pair_valid : (current_pair_valid && !deferred);
+  assign start_burst = start_pending && !freeze;
   assign word_taken = tap_valid && tap_ready;
   assign head_amp = segment_amp(acc_of(current_head));
   assign second_amp = segment_amp(acc_of(current_second));
@@ -1087,11 +1169,9 @@ module lce_interp
       tap_valid <= 1'b0;
       tap_last <= 1'b0;
     end else begin
-      if (strobe && !burst_busy) begin
-        start_pending <= switch_now ? pending_pair_valid : current_pair_valid;
+      start_pending <= strobe && link_open && burst_wanted;
+      if (strobe) begin
         burst_advance <= switch_now || (!waiting && !at_k && !before_k);
-      end else if (start_burst) begin
-        start_pending <= 1'b0;
       end
       if (start_burst || (word_taken && !tap_last)) begin
         tap_valid <= 1'b1;
@@ -1175,7 +1255,7 @@ module lce_interp
     turn = '0;
     if (tap_valid) begin
       turn = tap_index;
-    end else if (pass_active) begin
+    end else if (pass_current) begin
       turn = pass_count;
     end
     tap_position = 4'd15 - (window_held_address[3:0] - turn);
