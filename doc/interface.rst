@@ -202,12 +202,56 @@ until it moves.
   the west, middle and east registers of the lower arm and then the output
   register.
 * A strobe that arrives while a burst is still in progress sends no burst, the
-  segment index advances, and ``STATUS.OVERRUN`` is set. The least strobe
-  spacing that sends every burst is 24 cycles with ``tap_ready`` high.
+  segment index advances, and ``STATUS.OVERRUN`` is set. With L the cycle in
+  which the last word of the previous burst moves, a strobe presented in cycle
+  L + 4 or earlier arrives during that burst, and so does every strobe
+  presented before L, while words are still held by ``tap_ready`` low. A
+  strobe in the cycle after another strobe always sends no burst. The least
+  strobe spacing that sends every burst is 24 cycles with ``tap_ready`` high.
+* The burst of a strobe is decided when the strobe is presented. A strobe that
+  sends one has its first word on the pins in cycle c + 4, and ``tap_ready``
+  low only holds that word.
+* No burst is sent while the interpolator makes up segments that strobes with
+  no burst have skipped, as described below.
 * No burst is sent while either estimate of the current pair is invalid,
   while ``bist_en`` is high, or while ``rst_n`` is asserted.
 * A late estimate repeats the previous burst word for word and sets
   ``STATUS.LATE``.
+
+Skipped segments
+~~~~~~~~~~~~~~~~
+
+Every strobe that sends no burst while a pair is being sent, other than
+strobes K - 1 and K and the strobes of a late estimate, leaves the segment
+values a segment behind. The interpolator makes them up in step passes, and
+the rules below are exact at the pins.
+
+* The step owed by a strobe presented in cycle c counts from cycle c + 3. If
+  the strobe met a burst (a word on the pins in cycle c + 2, or a burst sent by
+  the strobe of cycle c - 1), it counts from L + 2 of that burst.
+* A pass is decided in a cycle y in which a step counts and is not yet made,
+  ``tap_valid`` is low, y is not L + 1, and no pass was decided in cycles
+  y - 16 to y - 1. It makes 4, 2 or 1 steps, the most that count in cycle y up
+  to 4, and they are made from cycle y + 17.
+* A strobe presented in cycle c sends no burst, and sets ``STATUS.OVERRUN``,
+  if a pass was decided in cycles c - 15 to c, or if a step that counts in
+  cycle c + 1 is not made by then. It owes a step in turn.
+* Steps beyond segment N - 1 of the pair need no pass.
+
+A single strobe that meets a burst thus holds the link closed up to L + 17,
+and a burst sent at a spacing of 24 cycles or more never owes a step.
+
+When strobe K finds the new pair set up but arrives during a burst, the pair
+switches in at the first later strobe that finds the link free, once the
+pair's own values have been stepped to that strobe's segment index. Strobes
+before that send no burst and set ``STATUS.OVERRUN``. The stepping runs in
+passes of the same kind on the new pair. They can run during the burst of
+strobe K - 1, which moves no values, but wait for the end of any other burst.
+
+An estimate that completes after strobe K is complete once the new pair has
+been stepped to the segment index of the next strobe, so the first strobe
+after ``apb_irq`` rises sends the new pair or, if it arrives during a burst,
+no burst. Strobes before that repeat the previous burst.
 
 Registers
 ---------

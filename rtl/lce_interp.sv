@@ -1089,7 +1089,11 @@ module lce_interp
       end
 
       // Strobe K that finds its pair set up but the link closed switches at
-      // a later strobe, and the strobes in between send nothing.
+      // a later strobe, and the strobes in between send nothing. A late
+      // set-up ends the repeats once it completes, in the same way.
+      if (completion_owed && completion_now) begin
+        repeating <= 1'b0;
+      end
       if (strobe && at_k && !switch_now) begin
         waiting <= 1'b1;
         repeating <= !(pending_ready && pending_slot == slot_now) || link_open;
