@@ -973,27 +973,20 @@ module lce_interp
                       && fetch_ahead && fetch_enable && !fetch_restart && (fetch_slot == pending_slot)
                       && !estimate_valid && !freeze;
 
-  always_comb begin
-    logic [COUNT_BITS-1:0] room;
-    logic [COUNT_BITS-1:0] cap;
-    if (pending_start) begin
-      room = pending_target - pending_held;
-      cap = pending_segments - 1'b1 - pending_held;
-    end else begin
-      room = target_index - held_index;
-      cap = steps_to_cap;
+  // The two sizes are formed side by side, so the pass choice only selects.
+  function automatic logic [2:0] pass_size(input logic [COUNT_BITS-1:0] room, input logic [COUNT_BITS-1:0] cap);
+    logic [COUNT_BITS-1:0] steps;
+    steps = (cap < room) ? cap : room;
+    if (steps >= COUNT_BITS'(4)) begin
+      return 3'd4;
+    end else if (steps >= COUNT_BITS'(2)) begin
+      return 3'd2;
     end
-    if (cap < room) begin
-      room = cap;
-    end
-    if (room >= COUNT_BITS'(4)) begin
-      steps_owed = 3'd4;
-    end else if (room >= COUNT_BITS'(2)) begin
-      steps_owed = 3'd2;
-    end else begin
-      steps_owed = 3'd1;
-    end
-  end
+    return 3'd1;
+  endfunction
+
+  assign steps_owed = pending_start ? pass_size(pending_target - pending_held, pending_segments - 1'b1 - pending_held)
+                                    : pass_size(target_index - held_index, steps_to_cap);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
