@@ -202,12 +202,13 @@ until it moves.
   the west, middle and east registers of the lower arm and then the output
   register.
 * A strobe that arrives while a burst is still in progress sends no burst, the
-  segment index advances, and ``STATUS.OVERRUN`` is set. With L the cycle in
-  which the last word of the previous burst moves, a strobe presented in cycle
-  L + 4 or earlier arrives during that burst, and so does every strobe
-  presented before L, while words are still held by ``tap_ready`` low. A
-  strobe in the cycle after another strobe always sends no burst. The least
-  strobe spacing that sends every burst is 24 cycles with ``tap_ready`` high.
+  segment index advances, and ``STATUS.OVERRUN`` is set. Counted from the
+  cycle L in which the last word of the previous burst moves, a strobe
+  presented in cycle L + 4 or earlier arrives during that burst. This includes
+  every strobe presented while words of the burst are held by ``tap_ready``
+  low. A strobe in the cycle after another strobe always sends no burst. The
+  least strobe spacing that sends every burst is 24 cycles with ``tap_ready``
+  high.
 * The burst of a strobe is decided when the strobe is presented. A strobe that
   sends one has its first word on the pins in cycle c + 4, and ``tap_ready``
   low only holds that word.
@@ -232,14 +233,18 @@ the rules below are exact at the pins.
 * A pass is decided in a cycle y in which a step counts and is not yet made,
   ``tap_valid`` is low, y is not L + 1, and no pass was decided in cycles
   y - 16 to y - 1. It makes 4, 2 or 1 steps, the most that count in cycle y up
-  to 4, and they are made from cycle y + 17.
+  to 4 and up to segment N - 1 of the pair, and they are made from cycle
+  y + 17.
 * A strobe presented in cycle c sends no burst, and sets ``STATUS.OVERRUN``,
   if a pass was decided in cycles c - 15 to c, or if a step that counts in
   cycle c + 1 is not made by then. It owes a step in turn.
-* Steps beyond segment N - 1 of the pair need no pass.
+* Steps beyond segment N - 1 of the pair need no pass. They are made in the
+  cycle after the first cycle in which they count, ``tap_valid`` is low, no
+  pass runs, and that is not L + 1.
 
-A single strobe that meets a burst thus holds the link closed up to L + 17,
-and a burst sent at a spacing of 24 cycles or more never owes a step.
+A single strobe that meets a burst thus holds the link closed up to L + 17.
+With ``tap_ready`` high, strobes 24 or more cycles apart send every burst and
+never owe a step.
 
 When strobe K finds the new pair set up but arrives during a burst, the pair
 switches in at the first later strobe that finds the link free, once the

@@ -64,7 +64,9 @@ the interpolator, the burst repeats the words of the previous burst exactly,
 and every further strobe repeats them until the set-up is done, however long
 that takes. The new pair
 then starts at the first strobe after completion, at the segment index that it
-would have reached (m - K). When no pair was being sent (after a reset or
+would have reached (m - K). Such a set-up is complete only once the new pair's
+values have been stepped to the segment index of the next strobe, and no burst
+is repeated after that. When no pair was being sent (after a reset or
 BIST), no burst is repeated. ``STATUS.LATE`` is set at each such strobe while
 E(F - 1) is valid, that is, whenever the pair could have been sent but its end
 estimate was not ready. A history slot is never read before its estimate has
