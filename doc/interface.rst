@@ -365,10 +365,23 @@ Transfers
 The register file takes a transfer at the rising edge of ``apb_clk`` that ends
 its setup phase, and answers in the access phase. It does not use
 ``apb_penable``, and ``apb_pready`` is never high outside an access phase.
-A core-domain access takes at least two wait states, because its acknowledge
-returns through a two-flop synchronizer. So does a write to ``CONFIG`` or
-``LOADING`` while an earlier configuration transfer is still crossing, which
-waits until that transfer has crossed.
+A core-domain access takes wait states, because its request and its
+acknowledge each cross through a two-flop synchronizer. On a quiet crossing it
+takes 5 or 6. A configuration transfer that is waiting goes first (after a
+write of ``CONFIG`` or ``LOADING``, or after either reset), so the largest
+number is 13 for ``STATUS`` and ``ESTIMATE_CYCLES``, 15 for ``TAP`` and 16 for
+``HISTORY`` while the history macro is free.
+
+A ``HISTORY`` read also waits while the interpolator uses the history macro,
+which goes first. With segment strobes at least 453 cycles apart, ``tap_ready``
+high and no late pair catching up, the macro is busy for at most 38 ``clk``
+cycles, and a ``HISTORY`` read takes at most 32 wait states. Closer strobes or
+held words bring step passes, and a late pair catches up in step passes of 17
+``clk`` cycles, each for up to four segments. Every pass that meets the read
+adds its length to the wait, and the read is still answered.
+
+A write to ``CONFIG`` or ``LOADING`` while an earlier configuration transfer
+is still crossing waits until that transfer has crossed.
 
 Transfers may follow each other with ``apb_psel`` held high, the setup phase of
 one in the cycle after the access phase of the other. Each is then taken
