@@ -106,18 +106,25 @@ the estimate's LOADING and one in the BIST port.
 Function
 --------
 
-Run ``function-1.3`` (commit 6644157, ``signoff run --only
-lock,design,bench,coverage,mutants``): bench 16 of 16, coverage 99.7% of
-lines and 97.4% of branches, mutants 30 of 30 and 16 of 20 in control. The
-longest estimate on the workload is 21,955 cycles and the mean 21,828, since
-the estimate times changed with the reference; release 1.2 read 21,956 and
-21,851. The twelve runs took 22.9 s of simulation together.
+Run ``function-1.3`` (commit c5b3bd9, whose RTL and bench are those of
+61b52e8, ``signoff run --only lock,design,bench,coverage,mutants``): bench 16
+of 16, coverage 99.7% of lines and 97.4% of branches, mutants 30 of 30 and 17
+of 20 in control. The longest estimate on the workload is 21,955 cycles and
+the mean 21,828, since the estimate times changed with the reference;
+release 1.2 read 21,956 and 21,851. The twelve runs took 24.4 s of simulation
+together.
 
-The control survivors are 93 (``capture_done`` in the sequencer), 95
-(``next_before_k`` without reset) and 102 (``held_index`` without reset),
-release 1.2's 92, 95 and 100 (``mutant_survivors.rst``), and 91, new in the
+The run before it, on 6644157, left a fourth control survivor, 91, in the
 stale-pair rule: with it, a pending pair is dropped at every field sync, not
-only at one of its own slots.
+only at one of its own slots. The ``odd_start`` run now brings strobes 5 to 7
+of field 1 before that field's completion, so that the next field sync is
+the first strobe after it, and checks that it sends pair (0, 1) at segment
+3 by c + 4. On a scratch copy with the term forced to 1 it printed ``no burst
+for strobe 17 (field 2, m 0) ... expected pair (0, 1) segment 3``, and the
+mutants check now counts 91 as caught. The survivors are 93 (``capture_done``
+in the sequencer), 95 (``next_before_k`` without reset) and 102
+(``held_index`` without reset), release 1.2's 92, 95 and 100
+(``mutant_survivors.rst``).
 
 Not done
 --------
@@ -126,6 +133,12 @@ Not done
   A/53, whose text is not on this machine.
 * The bench tests an even field's clean path only, so the inverted middle
   PN63 is not exercised by that check.
+* The bench does not pin the interface's overrun window or its step-pass
+  rules exactly: a strobe up to 4 cycles after a burst's last word may go
+  either way, and every strobe must send its burst by c + 4 or none. The
+  strobe 2 cycles after ``apb_irq`` may carry the repeat or the new pair.
+* The bench does not model the capture ring's re-arming at completion, so
+  no run brings a field sync within 512 symbols of a completion.
 * In a field with no strobe K, the burst of the next field's field-sync
   strobe repeats the last one, and the segment index then runs one behind
   for each such field. This was found with a scratch test and was not
