@@ -134,11 +134,12 @@ $(BUILD)/9_2_eco.odb: $(BUILD)/stamps/9_2_eco
 
 # A third round mends the few nets that the second round's rerouting left over a bar (two data pins
 # at 1.005 ns of slew in run work-1.2c), and keeps the second round's result where nothing is over.
+# Its timing repair may stop without ending the round (flow/eco_last.tcl).
 $(BUILD)/stamps/9_eco: FORCE | $(call ECO_SPEFS,9_2_eco)
-	$(call stamp,,$(BUILD)/9_2_eco.odb $(call ECO_SPEFS,9_2_eco) flow/eco.tcl $(FLOW_COMMON) $(SDC))
+	$(call stamp,,$(BUILD)/9_2_eco.odb $(call ECO_SPEFS,9_2_eco) flow/eco_last.tcl flow/eco.tcl $(FLOW_COMMON) $(SDC))
 
 $(BUILD)/9_eco.odb: $(BUILD)/stamps/9_eco
-	$(call run_stage,9_3_eco,env ECO_START=9_2_eco ECO_RESULT=9_eco $(OPENROAD) flow/eco.tcl)
+	$(call run_stage,9_3_eco,env ECO_START=9_2_eco ECO_RESULT=9_eco $(OPENROAD) flow/eco_last.tcl)
 
 $(BUILD)/stamps/10_finish: FORCE | $(BUILD)/9_eco.odb
 	$(call stamp,,$(BUILD)/9_eco.odb flow/finish.tcl $(FLOW_COMMON))
