@@ -126,6 +126,143 @@ in the sequencer), 95 (``next_before_k`` without reset) and 102
 (``held_index`` without reset), release 1.2's 92, 95 and 100
 (``mutant_survivors.rst``).
 
+Layout
+------
+
+Two clean checkouts of 68bc6a0, whose RTL is release 1.3's, at a 10- and a
+46-character path, each beside the locked copy of the limits and each with
+``build/`` a link to a new, empty folder, ran the flow side by side on 8
+threads each (``release-1.3-c`` and ``release-1.3-d``). The flow and its
+settings are release 1.2's. Both stopped in the third ECO round:
+
+::
+
+   [INFO RSZ-0094] Found 8 endpoints with setup violations.
+   [ERROR RSZ-0074] Failed to build tree from global routes for pin '_143531_/Y'
+   and net '_058178_' at grid (1263600, 579600): found route to 1 pins, expected 2
+   Error: eco.tcl, 258 RSZ-0074
+
+The round had just buffered two nets for capacitance in ``repair_design``, and
+``repair_timing``, which works to a margin of 0.1 ns, found no global route
+joining one of them. The round's start already met setup (+0.049 ns on the
+slow corner's extraction with fill) and hold (+0.080 ns), so commit 684f619
+runs the third round through ``flow/eco_last.tcl``, which reports such a
+stop and lets the round finish its other repairs. Only that round's script
+and stamp changed, so both checkouts pulled 684f619 and reran only the third
+round, the finish and the views. The stop repeated, as reported:
+
+::
+
+   repair_timing -setup -setup_margin 0.1 -repair_tns 100 stopped, the round goes on without it: RSZ-0074
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - cells
+     - utilization (%)
+     - setup WNS (ns)
+     - hold WNS (ns)
+   * - tree and repair
+     - 64,749
+     - 50.9
+     - +0.008
+     - +0.071
+   * - global route, before repair
+     - 64,749
+     - 50.9
+     - -0.169
+     - -0.059
+   * - global route, after repair
+     - 64,991
+     - 51.0
+     - -0.084
+     - +0.032
+   * - detailed route, extracted with fill
+     - 65,020
+     - 51.0
+     - -0.259
+     - -0.036
+   * - first ECO round
+     - 65,279
+     - 51.3
+     - +0.005
+     - +0.057
+   * - second ECO round
+     - 65,289
+     - 51.3
+     - +0.049
+     - +0.080
+   * - third ECO round, final
+     - 65,290
+     - 51.3
+     - +0.153 (sign-off)
+     - +0.080 (sign-off)
+
+The routed and ECO figures are the next round's own reading before its
+repair, setup on the slow corner's extraction with the metal fill. The
+detailed router ended with no violation after two rounds of antenna repair in
+63 minutes, and the ECO rounds took 36, 18 and 18 minutes, each with 10 to 11
+minutes of extraction, fill and extraction with fill, with the other
+checkout's flow and our function runs beside them. The two builds were equal byte for byte up to this point: the synthesized
+netlist, every checkpoint from placement to the final database, the filled
+GDS and all views; the SPEF views differed only in their date line.
+
+Sign-off on that layout
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``release-1.3-c`` then ran ``make update-views`` and ``make signoff
+SIGNOFF_FLAGS=--record``. Our own checks passed, and sign-off failed two
+items:
+
+::
+
+   FAIL  electrical   17 of 19 items passed
+           fail capacitance/func/slow_1p08V_125C: 1 pins over; worst u_corr_buf0.u_macro/A_DOUT[12] 67.82 fF (at most 64)
+   FAIL  clocks       15 of 16 items passed
+           fail port_skew/func/slow_1p08V_125C/clk: 0.5168 ns (at most 0.5), tap_index[1]_reg/CLK at 3.748, mean 4.265; 2 of 402 port registers over
+
+Every other check passed, DRC with the kit's extra rules and LVS on the
+filled GDS among them (DRC ended 3,384 s into the run), with setup +0.154
+ns, hold +0.080 ns and 18.15 mW on the workload:
+
+::
+
+   SIGNOFF FAIL lambro_ce (not signed off): 28 passed; failed: clocks, electrical; not applicable: frozen, levels, faults, record
+
+The SRAM output drives a mux 370 um away. The third round's
+``repair_design`` had counted it among two capacitance violations and
+repaired it on wire-load models, so the routed net stayed over. The tree put
+``tap_index[1]`` and ``tap_index[2]`` on a leaf of their own, clocked 0.25 ns
+before the other tap output registers (``make port-register-clocks``: tap
+interface 3.748 to 4.594 ns at the slow corner). The timing bound with fill
+(``make fill-timing`` on release-1.3-d's build) read -0.052 ns of setup on 13
+endpoints, because the third round's setup repair had not run; sign-off's
+setup slack was +0.154 ns there.
+
+Commit a5e5fc6 gives the third round two repairs ahead of its own, both in
+``flow/eco_last.tcl``: a ``buf_4`` just outside the macro's nearest edge for
+each macro output over its capacitance limit, and a ``buf_2`` on the clock
+net of the tap output registers clocked more than 0.15 ns before their
+median (on the second round's database it found the one SRAM pin and the
+one clock net of ``tap_index[1]`` and ``[2]``). ``release-1.3-d`` pulled it
+and reran the third round, the finish and the views.
+
+Our own checks passed on the new final database, and sign-off gave:
+
+::
+
+   SIGNOFF PASS lambro_ce: 30 passed; not applicable: frozen, levels, faults, record
+
+with setup +0.153 ns (func, slow corner), hold +0.080 ns, port-register
+skew 499 ps, clock-pin slew 126 ps, IR drop 0.15%, 18.16 mW on the
+workload and 65,292 placed cells. The timing bound with fill (``make
+fill-timing``'s recipe on this build) reads -0.052 ns of setup on 11 endpoints (func, slow corner), hold +0.035 ns, where release 1.2 read
++0.042 ns: the third round repaired setup to +0.115 ns on the slow corner's
+extraction with fill by its own estimate, and its rerouting lost it. The
+density deck over the L (``make density``'s script on this build) gave:
+no marker of the block; 7 windows of the block that cross the notch's edge pass over the L, and 13 markers are the chip's.
+
 Not done
 --------
 

@@ -335,3 +335,28 @@ without fill.
      - 64,173
      - 989,899
      - release_1_2.rst
+   * - release-1.3-c
+     - 68bc6a0, clean checkout at a 10-character path, empty build/,
+       684f619 pulled for the third ECO round, --record
+     - whole flow and sign-off run, SIGNOFF FAIL (electrical: an SRAM
+       output at 67.8 fF; clocks: port-register skew 0.517 ns)
+     - +0.154
+     - 0
+     - +0.080
+     - 0
+     - 0
+     - 65,290
+     - 1,004,793
+     - release_1_3.rst
+   * - release-1.3-d
+     - 68bc6a0, clean checkout at a 46-character path, empty build/,
+       684f619 and then a5e5fc6 pulled for the third ECO round, --record
+     - third ECO round again with a5e5fc6, sign-off run, SIGNOFF PASS
+     - +0.153
+     - 0
+     - +0.080
+     - 0
+     - 0
+     - 65,292
+     - 1,004,817
+     - release_1_3.rst
