@@ -95,6 +95,8 @@ module lce_interp
   logic                        before_k;            // this strobe is strobe K - 1
   logic                        next_is_k;           // registered: the next strobe is strobe K
   logic                        next_before_k;       // registered: the next strobe is strobe K - 1
+  logic                        field_seen;          // a field sync has come since the reset
+  logic                        numbered;            // the next strobe belongs to a field
   logic [COUNT_BITS-1:0]       segments_since_k;
   logic [2:0]                  field_slot;
   logic [2:0]                  slot_now;
@@ -208,6 +210,8 @@ module lce_interp
   logic                        fetch_ahead;         // queue already filled for the pending pair
   logic                        queue_mine;          // queue holds the current pair's slopes
   logic [2:0]                  restart_slot;
+  logic                        restart_ahead;       // the restart fills the queue for the pending pair
+  logic                        current_owes;        // the current pair owes a step that needs its slopes
 
   // Current pair
   logic                        current_loaded;
@@ -234,6 +238,7 @@ module lce_interp
   logic                        pending_start;
   logic                        completion_owed;     // a late set-up completes once its pair has caught up
   logic                        completion_now;
+  logic                        pending_void;        // a strobe K has moved the pending pair's target below it
   logic                        below_cap;           // registered: held_index + 1 < N
   logic [COUNT_BITS-1:0]       held_next;
   logic [COUNT_BITS-1:0]       segments_next;
@@ -325,14 +330,20 @@ module lce_interp
   assign before_k = field_sync ? (k == K_BITS'(1)) : next_before_k;
   assign slot_now = slot_clear ? slot_index : field_slot;
 
+  // Strobes before the first field sync after a reset belong to no field, so
+  // none of them is strobe K or K - 1.
+  assign numbered = field_seen || (strobe && field_sync);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       field_slot <= '0;
+      field_seen <= 1'b0;
       next_is_k <= 1'b0;
       next_before_k <= 1'b0;
     end else begin
-      next_is_k <= ((strobe ? next_number : segment_number) + 1'b1) == COUNT_BITS'(k);
-      next_before_k <= ((strobe ? next_number : segment_number) + COUNT_BITS'(2)) == COUNT_BITS'(k);
+      field_seen <= numbered;
+      next_is_k <= numbered && (((strobe ? next_number : segment_number) + 1'b1) == COUNT_BITS'(k));
+      next_before_k <= numbered && (((strobe ? next_number : segment_number) + COUNT_BITS'(2)) == COUNT_BITS'(k));
       if (slot_clear) begin
         field_slot <= slot_index;
       end
@@ -889,7 +900,7 @@ module lce_interp
       fetch_generation <= 1'b0;
       fetch_ahead <= 1'b0;
     end else if (fetch_restart || freeze) begin
-      fetch_ahead <= !freeze;
+      fetch_ahead <= restart_ahead && !freeze;
       queue_count <= '0;
       queue_flight <= '0;
       fetch_index <= '0;
@@ -970,11 +981,16 @@ module lce_interp
                           && (queue_level >= 4'd2) && (pending_held == (next_is_k ? '0 : pending_target));
 
   // A set-up that strobe K has missed completes only when its pair can switch
-  // in, or at once when a field sync has made that pair stale.
+  // in, or at once when a field sync has made that pair stale. It also
+  // completes at once when a later strobe K has taken the wait away from its
+  // pair or moved the target below its index, since the pair can then no
+  // longer be stepped to it.
+  assign pending_void = pending_ready
+                     && (!(waiting && wait_slot == pending_slot) || (pending_held > pending_target));
   assign completion_now = !freeze && !estimate_valid
                        && ((setup_state == SETUP_FINISH && !(waiting && repeating && wait_slot == end_slot)
                             && !(strobe && at_k && slot_now == end_slot))
-                           || (completion_owed && (switch_ready || !pending_ready)));
+                           || (completion_owed && (switch_ready || !pending_ready || pending_void)));
 
   // below_cap (held_index + 1 < N) is kept in a register from the next values,
   // to keep the compare out of the burst start.
@@ -1138,7 +1154,7 @@ module lce_interp
       // Strobe K that finds its pair set up but the link closed switches at
       // a later strobe, and the strobes in between send nothing. A late
       // set-up ends the repeats once it completes, in the same way.
-      if (completion_owed && completion_now) begin
+      if (completion_owed && completion_now && !pending_void) begin
         repeating <= 1'b0;
       end
       if (strobe && at_k && !switch_now) begin
@@ -1149,8 +1165,8 @@ module lce_interp
         late <= 1'b1;
       end
       // A strobe that meets a burst sets OVERRUN also when the pair has gone
-      // invalid during that burst.
-      if (strobe && (burst_near || (current_pair_valid && !(link_open && burst_wanted)))) begin
+      // invalid during that burst. At a switch the pair is the new one.
+      if (strobe && (burst_near || ((switch_now ? pending_pair_valid : current_pair_valid) && !(link_open && burst_wanted)))) begin
         overrun <= 1'b1;
       end
     end
@@ -1181,14 +1197,24 @@ module lce_interp
   // The queue is filled with the pending pair's slopes ahead of strobe K
   // once the burst of strobe K - 1 is over, or as soon as its set-up is done
   // after strobe K has gone without it. Repeated bursts do not use the queue.
+  // Either waits until the current pair has made the steps it owes, and a
+  // current pair left owing a step without its slopes gets the queue back
+  // first, since only its own step passes can free the link.
+  assign current_owes = current_pair_valid && below_cap && (held_index < target_index);
+
   always_comb begin
     fetch_restart = 1'b0;
     restart_slot = fetch_slot;
-    if (pending_ready && !fetch_ahead && !strobe && !estimate_valid) begin
+    restart_ahead = 1'b1;
+    if (current_owes && !queue_mine && !pass_active && !burst_busy && !burst_end && !strobe) begin
+      fetch_restart = 1'b1;
+      restart_slot = current_slot;
+      restart_ahead = 1'b0;
+    end else if (pending_ready && !fetch_ahead && !strobe && !estimate_valid && !current_owes) begin
       if (next_is_k && pending_slot == field_slot && quiet && held_index == target_index) begin
         fetch_restart = 1'b1;
         restart_slot = pending_slot;
-      end else if (waiting && pending_slot == wait_slot && !pass_active && !(burst_busy && burst_pop)) begin
+      end else if (waiting && pending_slot == wait_slot && !pass_active && !burst_end && !(burst_busy && burst_pop)) begin
         fetch_restart = 1'b1;
         restart_slot = pending_slot;
       end
