@@ -7,9 +7,10 @@ load_checkpoint $start {slow fast typical}
 
 # SETUP MARGIN
 # The rounds repair setup on the slow corner's parasitics with the metal fill, which slows the capture
-# clock as much as the launch. The timing bound with fill takes the capture clock without it, and on
-# the routed layout the fill delayed a register's clock by 80 ps, so setup is repaired to 0.1 ns here.
-set eco_setup_margin 0.1
+# clock as much as the launch. The timing bound with fill takes the capture clock without it. On the
+# routed layout of release 1.3 the fill delayed the port budgets' reference register by 0.14 ns and the
+# tap_ready paths' data by 0.06 ns, so setup is repaired to 0.2 ns here.
+set eco_setup_margin 0.2
 
 # EXTRACTED PARASITICS
 # They come before the constraints, whose port budgets refer to the register at the mean clock arrival.
