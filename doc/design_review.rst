@@ -36,7 +36,8 @@ release 1.1.
        estimate had no rule.
      - high
      - K is a configuration register with a stated rule; a late estimate
-       repeats the last burst, sets ``STATUS.LATE`` and starts the pair at the
+       repeats exactly the words that strobe K - 1 sent, or would have sent
+       had the link been free, sets ``STATUS.LATE`` and starts the pair at the
        index it would have reached.
      - ``compressed`` (K from the rule), ``late`` (K too small)
    * - DR-3

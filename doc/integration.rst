@@ -527,8 +527,8 @@ segment, K must satisfy
 At the nominal S = 8,890 and Q = 832 this gives K = 5, the reset value. K is
 at most 63, so with one symbol a cycle a segment must hold at least 453
 symbols. If K is too small for the segments that arrive, the estimate is late
-at strobe K. The block then repeats the previous burst word for word and sets
-``STATUS.LATE``, and it never reads a half-written history slot. The
+at strobe K. The block then repeats exactly the words that strobe K - 1 sent,
+or would have sent had the link been free, sets ``STATUS.LATE``, and it never reads a half-written history slot. The
 specification (Timeline, Late estimate) gives the full rule.
 
 Hand-off views

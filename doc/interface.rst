@@ -219,8 +219,8 @@ until it moves.
   ``bist_en`` ends a burst as ``rst_n`` does: ``tap_valid`` is low from cycle
   r + 3, r being the first cycle with ``bist_en`` high, whether or not its word
   has moved, and the burst is not resumed.
-* A late estimate repeats the previous burst word for word and sets
-  ``STATUS.LATE``.
+* A late estimate repeats exactly the words that strobe K - 1
+  sent, or would have sent had the link been free, and sets ``STATUS.LATE``.
 
 Skipped segments
 ~~~~~~~~~~~~~~~~
@@ -259,7 +259,8 @@ strobe K - 1, which moves no values, but wait for the end of any other burst.
 An estimate that completes after strobe K is complete once the new pair has
 been stepped to the segment index of the next strobe, so the first strobe
 after ``apb_irq`` rises sends the new pair or, if it arrives during a burst,
-no burst. Strobes before that repeat the previous burst.
+no burst. Strobes before that repeat exactly the words that strobe K - 1
+sent, or would have sent had the link been free.
 
 Registers
 ---------

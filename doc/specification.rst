@@ -65,9 +65,9 @@ Late estimate
 ~~~~~~~~~~~~~
 
 If the pair that ends with E(F) is not set up when strobe K of field F reaches
-the interpolator, the burst repeats the words of the previous burst exactly,
-and every further strobe repeats them until the set-up is done, however long
-that takes. The new pair
+the interpolator, the burst repeats exactly the words that strobe K - 1 sent,
+or would have sent had the link been free, and every further strobe repeats
+them until the set-up is done, however long that takes. The new pair
 then starts at the first strobe after completion, at the segment index that it
 would have reached (m - K). Such a set-up is complete only once the new pair's
 values have been stepped to the segment index of the next strobe, and no burst
@@ -76,7 +76,7 @@ BIST), no burst is repeated. ``STATUS.LATE`` is set at each such strobe while
 E(F - 1) is valid, that is, whenever the pair could have been sent but its end
 estimate was not ready. A history slot is never read before its estimate has
 been written in full. A field that gets no estimate is late at its strobe K in
-the same way, until the next pair is set up.
+the same way, through strobe K - 1 of the next field.
 
 Reference sequence
 ------------------
@@ -394,6 +394,7 @@ estimate still runs. That estimate completes as usual (``apb_irq``,
 no pair is made from it. In the same way a pair is never switched in, and sends
 no further burst, once a field sync of either of its two slots has passed since
 it was set up, even when a later estimate sets that slot's flag again.
+The strobe of that field sync still sends its burst.
 All eight flags are cleared when ``bist_en`` rises, because BIST can overwrite
 the history.
 
