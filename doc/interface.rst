@@ -260,7 +260,9 @@ An estimate that completes after strobe K is complete once the new pair has
 been stepped to the segment index of the next strobe, so the first strobe
 after ``apb_irq`` rises sends the new pair or, if it arrives during a burst,
 no burst. Strobes before that repeat exactly the words that strobe K - 1
-sent, or would have sent had the link been free.
+sent, or would have sent had the link been free. If strobe K of a later field
+comes first, the estimate completes at that strobe and its pair is never
+sent.
 
 Registers
 ---------

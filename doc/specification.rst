@@ -71,7 +71,8 @@ them until the set-up is done, however long that takes. The new pair
 then starts at the first strobe after completion, at the segment index that it
 would have reached (m - K). Such a set-up is complete only once the new pair's
 values have been stepped to the segment index of the next strobe, and no burst
-is repeated after that. When no pair was being sent (after a reset or
+is repeated after that. If strobe K of a later field comes first, the set-up
+completes at that strobe and its pair is never sent. When no pair was being sent (after a reset or
 BIST), no burst is repeated. ``STATUS.LATE`` is set at each such strobe while
 E(F - 1) is valid, that is, whenever the pair could have been sent but its end
 estimate was not ready. A history slot is never read before its estimate has
@@ -381,7 +382,8 @@ at word address 32 f + 2 i + w for pick i:
 
 Unlisted bits of both words are 0. When E(F - 1) is not valid, bits [23:0] of
 the slope words are free. The first field sync after a core reset is field 0,
-in slot 0.
+in slot 0. Segment strobes before it belong to no field, so none of them is
+strobe K.
 
 Eight slot-valid flags in flops, cleared by ``rst_n``, say which slots hold an
 estimate made since the last reset. The field counter F advances at every
