@@ -65,18 +65,19 @@ Late estimate
 ~~~~~~~~~~~~~
 
 If the pair that ends with E(F) is not set up when strobe K of field F reaches
-the interpolator, the burst repeats the words of the previous burst exactly,
-and every further strobe repeats them until the set-up is done, however long
-that takes. The new pair
+the interpolator, the burst repeats exactly the words that strobe K - 1 sent,
+or would have sent had the link been free, and every further strobe repeats
+them until the set-up is done, however long that takes. The new pair
 then starts at the first strobe after completion, at the segment index that it
 would have reached (m - K). Such a set-up is complete only once the new pair's
 values have been stepped to the segment index of the next strobe, and no burst
-is repeated after that. When no pair was being sent (after a reset or
+is repeated after that. If strobe K of a later field comes first, the set-up
+completes at that strobe and its pair is never sent. When no pair was being sent (after a reset or
 BIST), no burst is repeated. ``STATUS.LATE`` is set at each such strobe while
 E(F - 1) is valid, that is, whenever the pair could have been sent but its end
 estimate was not ready. A history slot is never read before its estimate has
 been written in full. A field that gets no estimate is late at its strobe K in
-the same way, until the next pair is set up.
+the same way, through strobe K - 1 of the next field.
 
 Reference sequence
 ------------------
@@ -381,7 +382,8 @@ at word address 32 f + 2 i + w for pick i:
 
 Unlisted bits of both words are 0. When E(F - 1) is not valid, bits [23:0] of
 the slope words are free. The first field sync after a core reset is field 0,
-in slot 0.
+in slot 0. Segment strobes before it belong to no field, so none of them is
+strobe K.
 
 Eight slot-valid flags in flops, cleared by ``rst_n``, say which slots hold an
 estimate made since the last reset. The field counter F advances at every
@@ -394,6 +396,7 @@ estimate still runs. That estimate completes as usual (``apb_irq``,
 no pair is made from it. In the same way a pair is never switched in, and sends
 no further burst, once a field sync of either of its two slots has passed since
 it was set up, even when a later estimate sets that slot's flag again.
+The strobe of that field sync still sends its burst.
 All eight flags are cleared when ``bist_en`` rises, because BIST can overwrite
 the history.
 
