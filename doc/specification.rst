@@ -59,7 +59,10 @@ ceil(28,535 / Q) <= 63, that is segments of at least 453 symbols; with Q = 512
 the rule asks for K = 56.
 
 A field with no strobe K (N <= K) never sends its pair. The current pair runs
-on through the next field's strobes 0 to K - 1.
+on through the next field's strobes 0 to K - 1. When N = K, strobe K - 1 has
+left the pair's values where a late strobe K would repeat them, so the next
+field's field-sync strobe repeats the words of strobe K - 1, and its strobes 1
+to K - 1 carry the pair one segment behind.
 
 Late estimate
 ~~~~~~~~~~~~~
@@ -345,7 +348,8 @@ so a pair that outlasts its field repeats its last segment.
 
 Segment index j is 0 at the burst of strobe K (or at the first strobe after a
 late completion, where j = m - K), and rises by one at each later strobe,
-through the next field's strobes 0 to K - 1.
+through the next field's strobes 0 to K - 1. Timeline gives the exception
+after a field of exactly K segments.
 
 Bursts
 ~~~~~~
