@@ -132,6 +132,27 @@ proc delay_early_tap_registers {} {
   puts "tap output registers: median clock arrival [format %.3f [expr {$median * 1e9}]] ns, $buffered clock nets given a buffer"
 }
 
+# TIMING AS THE BOUND WITH FILL TAKES IT
+# The earlier rounds time the slow corner with the fill on both sides of each check. The timing bound
+# with fill takes it on late paths only, so in run release-1.3.1-a it missed hold at the slow corner
+# by 27 ps on two scan data pins behind a gated clock, whose capture clock the fill delays, while
+# setup passed. The last round reads the slow corner's extraction with fill as its maximum and the
+# one without fill as its minimum, as the bound does, and repairs both checks on that.
+rename read_spef read_spef_stock
+
+proc read_spef {args} {
+  if {[lrange $args 0 1] eq {-corner slow} && [string match *_fill_slow.spef [lindex $args end]]} {
+    set fill [lindex $args end]
+    set plain [string map {_fill_slow.spef _slow.spef} $fill]
+    set_operating_conditions -analysis_type on_chip_variation
+    read_spef_stock -corner slow -max $fill
+    read_spef_stock -corner slow -min $plain
+    puts "slow corner: $fill on late paths, $plain on early ones"
+  } else {
+    read_spef_stock {*}$args
+  }
+}
+
 rename repair_design repair_design_stock
 
 proc repair_design {args} {
