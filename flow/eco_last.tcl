@@ -134,10 +134,11 @@ proc delay_early_tap_registers {} {
 
 # TIMING AS THE BOUND WITH FILL TAKES IT
 # The earlier rounds time the slow corner with the fill on both sides of each check. The timing bound
-# with fill takes it on late paths only, so in run release-1.3.1-a it missed hold at the slow corner
-# by 27 ps on two scan data pins behind a gated clock, whose capture clock the fill delays, while
-# setup passed. The last round reads the slow corner's extraction with fill as its maximum and the
-# one without fill as its minimum, as the bound does, and repairs both checks on that.
+# with fill takes it on late paths only, so on the layout of run release-1.3.1-a it missed hold at the
+# slow corner by 27 ps at two endpoints, the worst a scan data pin behind a gated clock whose capture
+# clock the fill delays, while setup passed. The last round reads the slow corner's extraction with
+# fill as its maximum and the one without fill as its minimum, as the bound does, and repairs both
+# checks on that.
 rename read_spef read_spef_stock
 
 proc read_spef {args} {

@@ -360,3 +360,29 @@ without fill.
      - 65,292
      - 1,004,817
      - release_1_3.rst
+   * - release-1.3.1-a
+     - 3552d90, clean checkout at a 10-character path, empty build/,
+       --record
+     - whole flow and sign-off run, SIGNOFF PASS; timing bound with fill
+       missed (hold -0.027 ns at the slow corner)
+     - +0.341
+     - 0
+     - +0.078
+     - 0
+     - 0
+     - 65,052
+     - 1,000,649
+     - release_1_3_1.rst
+   * - release-1.3.1-b
+     - 3552d90, clean checkout at a 48-character path, empty build/,
+       a3924bc pulled for the third ECO round, --record
+     - whole flow, third ECO round again, sign-off run, SIGNOFF PASS;
+       timing bound with fill held
+     - +0.356
+     - 0
+     - +0.078
+     - 0
+     - 0
+     - 65,060
+     - 1,000,805
+     - release_1_3_1.rst

@@ -13,104 +13,109 @@ our own Yosys and OpenROAD Tcl flow driven by make.
 
 ## Status
 
-Release 1.3 (flow inputs of commit a5e5fc6, views and record committed right
-after it) is the signed-off release. It mends eight faults that release 1.2
-showed at its ports, among them a field-sync reference that was not the one
-ATSC A/53 transmits, and lays the block out again from the RTL with release
-1.2's flow. Every target that sign-off judges is met; our own timing bound
-with fill is missed (-0.052 ns, see the open items), and the port-register
-skew sits 1 ps inside its bar. Release 1.2 (commit 8174d2d) is the previous
+Release 1.3.1 (flow inputs of commit a3924bc, views and record in 8c142c7;
+later commits change only a comment of `flow/eco_last.tcl` among the flow's
+files) is the signed-off release. It mends three faults of release 1.3's
+tap link and late set-up, one of them a link that stayed silent for fields
+after a legal `tap_ready` stall, and lays the block out again from the RTL.
+Every target that sign-off judges is met, and so is our own timing bound with
+fill, which release 1.3 missed. Release 1.3 (commit 49236e4) is the previous
 release.
 
-### Release 1.3
+### Release 1.3.1
 
-Two clean checkouts of 68bc6a0, which holds release 1.3's RTL, at a
-10-character and a 46-character path, each beside the locked copy of the
+Two clean checkouts of 3552d90, which holds release 1.3.1's RTL, at a
+10-character and a 48-character path, each beside the locked copy of the
 limits and each from an empty `build/` (a link to a new, empty folder), ran
-the flow side by side on 8 threads each. Both stopped in the third ECO round
-on a repair that found no global route (RSZ-0074), and commit 684f619 lets
-that round go on. Run *release-1.3-c* then failed sign-off on two items,
-which commit a5e5fc6 mends in the third round; *release-1.3-d* pulled both
-commits and reran only the third round and the stages after it, then ran
-`make update-views` and `make signoff SIGNOFF_FLAGS=--record`. Its views and
-record are committed with this release.
+the flow side by side on 8 threads each and were equal byte for byte at every
+checkpoint, the filled GDS and every view (the SPEFs but for their date
+line). Sign-off passed on that layout (release-1.3.1-a), but the timing bound
+with fill read hold -0.027 ns at the slow corner on two scan data pins.
+Commit a3924bc gives the third ECO round the bound's own model of the slow
+corner; both checkouts pulled it and reran only the third round and the
+stages after it. Run release-1.3.1-b then ran `make update-views` and `make
+signoff SIGNOFF_FLAGS=--record`, whose views and record are committed with
+this release.
 
 | run | checkout | result |
 |---|---|---|
-| release-1.3-c | 10-character path, commit 68bc6a0, empty `build/`, 684f619 pulled for the third ECO round, `make update-views`, `--record` | `SIGNOFF FAIL lambro_ce (not signed off): 28 passed; failed: clocks, electrical`: an SRAM output at 67.8 fF against 64 fF, and port-register skew 0.517 ns against 0.5 ns |
-| release-1.3-d | 46-character path, commit 68bc6a0, empty `build/`, 684f619 and then a5e5fc6 pulled for the third ECO round, `make update-views`, `--record` | `SIGNOFF PASS lambro_ce: 30 passed; not applicable: frozen, levels, faults, record` |
+| release-1.3.1-a | 10-character path, commit 3552d90, empty `build/`, `make update-views`, `--record` | `SIGNOFF PASS lambro_ce: 30 passed; not applicable: frozen, levels, faults, record`, on the layout before a3924bc |
+| release-1.3.1-b | 48-character path, commit 3552d90, empty `build/`, a3924bc pulled for the third ECO round, `make update-views`, `--record` | `SIGNOFF PASS lambro_ce: 30 passed; not applicable: frozen, levels, faults, record` |
 
-The two builds were equal byte for byte through the second ECO round (the
-synthesized netlist and every checkpoint), and through the first form of the
-third round and its views. The final layout, with a5e5fc6's third round, was
-built in release-1.3-d alone and has not been rebuilt in a second checkout.
-From an empty `build/` to the first views took 3 hours 10 minutes on 8
-threads with the other flow beside it, and `make signoff` about an hour.
+The two builds were again equal byte for byte after the third round. From an
+empty `build/` to the views took 2 hours 18 minutes on 8 threads with the
+other flow beside it, the third round again with its stages after it about
+30 minutes, and `make signoff` about an hour.
 
 Our own checks passed on the build before each sign-off run: the four-state
 reset check, the floorplan and scan shift checks, the views check and the
 spare and clock reserve checks, each also failing on its planted faults.
-Every figure below is from run release-1.3-d; `runs/release_1_3.rst` has the
-record.
+Every figure below is from run release-1.3.1-b; `runs/release_1_3_1.rst` has
+the record.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| power on the bench's workload, typical corner, extracted parasitics | at most 28.0 mW (goal) | 18.16 mW | release-1.3-d |
-| setup slack, `clk` 8.695 ns, slow corner, func and shift | >= 0 | +0.153 ns (func), +3.88 ns (shift) | release-1.3-d |
-| hold slack, fast corner, func and shift | >= 0 | +0.080 ns (func), +0.080 ns (shift) | release-1.3-d |
-| timing bound with fill: late paths with the metal fill, early without, both modes and corners | >= 0 | -0.052 ns of setup on 11 endpoints (func, slow corner), hold +0.035 ns | release-1.3-d |
-| port-register skew, `clk`, slow corner | 500 ps | 499 ps | release-1.3-d |
-| clock-pin slew, typical corner | 150 ps | 126 ps | release-1.3-d |
-| static IR drop per rail, fed at the chip's TopMetal2 straps | at most 3% | 0.15% worst rail | release-1.3-d |
-| outline | 2,128 x 1,596 um frozen | 2,128 x 1,596 um | release-1.3-d |
-| placed cells, spares included | about 64,000 | 65,292 | release-1.3-d |
-| DRC with the kit's extra rules, filled GDS; LVS | 0; clean | 0 markers; clean | release-1.3-d |
-| router violations | 0 | 0 | release-1.3-d |
-| estimate time, last captured symbol to `apb_irq` | at most 25,000 cycles | 21,955 longest, 21,828 mean | release-1.3-d |
-| segment strobe to first tap word at the pins, with ready high | at most 4 cycles | 4 cycles in every burst of the twelve bench runs | release-1.3-d |
-| coverage, bench | 90% lines and branches | 99.7% lines, 97.4% branches | release-1.3-d |
-| mutants, bench | 85%, and 70% in control | 100%, 85% in control | release-1.3-d |
-| antennas, fanout, slew and capacitance | 0 over | pass | release-1.3-d |
-| bench on RTL, synthesized and final netlists | all pass | pass | release-1.3-d |
-| equivalence, RTL against layout, crossings | pass | pass | release-1.3-d |
-| views: LEF, Liberty of func and shift at slow and fast, spare list | rebuilt equal to the committed | pass | release-1.3-d |
-| utilization over the L, spares included | 52% | 51.3% of the core with the macros (flow report) | release-1.3-d |
-| density over the L and in every window of the block (kit's deck, `make density`) | each minimum and maximum | no marker of the block; 7 windows of the block that cross the notch's edge pass over the L, and 13 markers are the chip's | release-1.3-d |
-| spare clusters, and a free clock load within 150 um of each spare flop | about 1%, every row point within about 150 um | 78 clusters, 123.6 um (272.3 um in the macros' row pockets) | release-1.3-d |
+| power on the bench's workload, typical corner, extracted parasitics | at most 28.0 mW (goal) | 17.81 mW | release-1.3.1-b |
+| setup slack, `clk` 8.695 ns, slow corner, func and shift | >= 0 | +0.356 ns (func), +5.27 ns (shift) | release-1.3.1-b |
+| hold slack, fast corner, func and shift | >= 0 | +0.078 ns (func), +0.078 ns (shift) | release-1.3.1-b |
+| timing bound with fill: late paths with the metal fill, early without, both modes and corners | >= 0 | setup +0.152 ns (func, slow corner), hold +0.039 ns (fast corner) | release-1.3.1-b |
+| port-register skew, `clk`, slow corner | 500 ps | 469 ps | release-1.3.1-b |
+| clock-pin slew, typical corner | 150 ps | 121 ps | release-1.3.1-b |
+| static IR drop per rail, fed at the chip's TopMetal2 straps | at most 3% | 0.08% worst rail | release-1.3.1-b |
+| outline | 2,128 x 1,596 um frozen | 2,128 x 1,596 um | release-1.3.1-b |
+| placed cells, spares included | about 64,000 | 65,060 | release-1.3.1-b |
+| DRC with the kit's extra rules, filled GDS; LVS | 0; clean | 0 markers; clean | release-1.3.1-b |
+| router violations | 0 | 0 | release-1.3.1-b |
+| estimate time, last captured symbol to `apb_irq` | at most 25,000 cycles | 21,955 longest, 21,828 mean | release-1.3.1-b |
+| segment strobe to first tap word at the pins, with ready high | at most 4 cycles | 4 cycles in every burst of the twelve bench runs | release-1.3.1-b |
+| coverage, bench | 90% lines and branches | 99.7% lines, 97.4% branches | release-1.3.1-b |
+| mutants, bench | 85%, and 70% in control | 100%, 85% in control | release-1.3.1-b |
+| antennas, fanout, slew and capacitance | 0 over | pass | release-1.3.1-b |
+| bench on RTL, synthesized and final netlists | all pass | pass | release-1.3.1-b |
+| equivalence, RTL against layout, crossings | pass | pass | release-1.3.1-b |
+| views: LEF, Liberty of func and shift at slow and fast, spare list | rebuilt equal to the committed | pass | release-1.3.1-b |
+| utilization over the L, spares included | 52% | 51.1% of the core with the macros (flow report) | release-1.3.1-b |
+| density over the L and in every window of the block (kit's deck, `make density`) | each minimum and maximum | no marker of the block; 8 windows of the block that cross the notch's edge pass over the L, and 13 markers are the chip's | release-1.3.1-b |
+| spare clusters, and a free clock load within 150 um of each spare flop | about 1%, every row point within about 150 um | 78 clusters, 123.6 um (272.3 um in the macros' row pockets) | release-1.3.1-b |
 
-What release 1.3 mends (each with a bench check that fails on release 1.2's
-RTL, listed in `runs/release_1_3.rst`):
+The timing bound with fill and the density figures are from `make
+fill-timing`'s and `make density`'s recipes, run on release-1.3.1-b's build
+without make.
 
-- The reference's PN511 and PN63 now start with the bits that A/53 Part 2
-  prints; the table had taken the generators' pre-load values as output
-  bits, so a clean path came out at lag -13. The bench cases are the locked
-  copies regenerated from the corrected model.
-- Every segment strobe sends its burst with the first word on the pins 4
-  cycles later, or no burst with `STATUS.OVERRUN`. The decision taken at the
-  strobe is final; the interface gives the overrun window (4 cycles after a
-  burst's last word) and the step passes that make up skipped segments.
-- A late estimate's new pair is stepped while the old one repeats, so its
-  first burst is on time too; the late set-up completes once that is done.
-- A pair's slopes use N of field F - 1, taken at the field sync that starts
-  its capture.
-- An estimate is built with the `LOADING` made active by its own field sync.
-- A history slot whose field comes round again during its estimate stays
-  invalid, and no pair is built or kept from a slot that a field sync has
-  cleared since.
-- A `HISTORY` read that meets `bist_en` ends with `apb_pslverr` and 0.
-- BIST reads with `bist_sel` 5 to 7 return 0.
+What release 1.3.1 mends (each with a bench check that fails on release
+1.3's RTL, listed in `runs/release_1_3_1.rst`):
 
-The specification and interface also state rules that a reader had to guess
-before (a field with no strobe K, BIST and field syncs, the largest number of
-wait states of each register, the first answered access after resets) and
-correct three figures that disagreed with their formulas.
+- After a `tap_ready` stall over strobes K - 2 to K, or after a field of
+  exactly K segments, the current pair could be left owing a step while the
+  slope queue held the next pair's slopes, and the link then sent nothing
+  for fields. The next pair now takes the queue only once the current pair
+  has made its steps, and a current pair left owing a step gets it back.
+- Segment strobes before the first field sync after a core reset belong to
+  no field. One of them had been taken as strobe K, and field 0's estimate
+  then never completed. A late set-up that a later strobe K overtakes now
+  completes at once.
+- A strobe K that switches in a pair with an invalid estimate no longer sets
+  `STATUS.OVERRUN`.
+
+The specification and interface also state what the design does where they
+were silent or wrong: the words that a late strobe K repeats, a field with no
+estimate, the field-sync strobe of a stale pair, a field of exactly K
+segments, and the strobes before field 0.
+
+### Release 1.3
+
+Release 1.3 (flow inputs of commit a5e5fc6, views and record in 49236e4,
+`runs/release_1_3.rst`) mended eight faults of release 1.2, among them a
+field-sync reference that was not the one ATSC A/53 transmits, and was signed
+off from one clean checkout (release-1.3-d); its timing bound with fill missed
+by 0.052 ns.
 
 ### Earlier releases
 
 Release 1.2 (commit 8174d2d, `runs/release_1_2.rst`) added the spare cells,
 decap cells, the block's own fill, the timing bound with fill and timing
 models of scan shift on release 1.1's RTL. Commit 8afe6c8 gave the LEF
-abstract its antenna figures after that release; release 1.3's LEF carries
+abstract its antenna figures after that release; later releases' LEFs carry
 them. Release 1.1 (commit fb4ecfb, `runs/release_1_1.rst`) met the power goal
 with a new clock tree and clock gating (`runs/power_1_0_1.rst`,
 `runs/clock_tree.rst`, `runs/clock_gating.rst`). Release 1.0.1 stays
@@ -124,14 +129,14 @@ cells of release 1.2 and later leak most of the leakage: summed by cell from
 sign-off's per-instance power of run release-1.2-b, its 96,949 decap cells
 leaked 0.071 mW of the 0.085 mW.
 
-| group | 1.1, release-1.1-a (mW) | 1.2, release-1.2-a (mW) | 1.3, release-1.3-d (mW) |
-|---|---|---|---|
-| clock network | 7.19 | 7.22 | 7.73 |
-| registers | 8.59 | 8.59 | 8.78 |
-| combinational | 1.42 | 1.50 | 1.49 |
-| macros | 0.16 | 0.16 | 0.16 |
-| leakage (within the above) | 0.014 | 0.085 | 0.084 |
-| block | 17.36 | 17.46 | 18.16 |
+| group | 1.1, release-1.1-a (mW) | 1.2, release-1.2-a (mW) | 1.3, release-1.3-d (mW) | 1.3.1, release-1.3.1-b (mW) |
+|---|---|---|---|---|
+| clock network | 7.19 | 7.22 | 7.73 | 7.40 |
+| registers | 8.59 | 8.59 | 8.78 | 8.79 |
+| combinational | 1.42 | 1.50 | 1.49 | 1.46 |
+| macros | 0.16 | 0.16 | 0.16 | 0.16 |
+| leakage (within the above) | 0.014 | 0.085 | 0.084 | 0.085 |
+| block | 17.36 | 17.46 | 18.16 | 17.81 |
 
 ## Open items and known weaknesses
 
@@ -139,7 +144,7 @@ Nothing is on the pending list, and `signoff/pending` does not exist. What remai
 
 - Control mutant 95 (`next_before_k` never reset) was proved equivalent in
   1.0.1 and now survives because its proof runs out of time. Survivors 93
-  and 102 (release 1.3's numbering; 100 is set aside by rule) are listed in
+  and 102 (release 1.3.1's numbering, as in 1.3; 100 is set aside by rule) are listed in
   `runs/mutant_survivors.rst` under their earlier numbers with why no output
   that the documents define shows them. Release 1.3's new survivor 91 got a
   test that catches it (`runs/release_1_3.rst`).
@@ -164,10 +169,11 @@ Nothing is on the pending list, and `signoff/pending` does not exist. What remai
   layout in the notch.
 - Sign-off's extraction does not see the fill. The timing bound with fill
   (late paths with the metal fill, early paths without, our own check, not
-  sign-off's) misses on release 1.3's layout: -0.052 ns of setup on 11 endpoints (func, slow corner), hold +0.035 ns. Release 1.2's read
-  +0.042 ns of setup and +0.046 ns of hold. The third ECO round repaired
-  setup to +0.115 ns on that extraction by its own estimate, and lost it in
-  its rerouting (`runs/release_1_3.rst`).
+  sign-off's) holds on release 1.3.1's layout with +0.152 ns of setup and
+  +0.039 ns of hold, after two changes to the ECO rounds: a setup margin of
+  0.2 ns, and a third round that times the slow corner as the bound does.
+  Release 1.3 missed it by 0.052 ns. Only the third round uses the bound's
+  own model; the first two count the fill on both sides of each check.
 - In the flow the 20 um row pockets between the core edge and the
   macros' keep-outs lie up to 272 um from a spare flop, and three of the four
   clock reserve buffers hang on a gated net. The fill's metal squares sit
@@ -183,8 +189,11 @@ Nothing is on the pending list, and `signoff/pending` does not exist. What remai
   1.2's filled GDS (run strict-1.2; release 1.1 had four, at 201.7 to 208.7).
   Sign-off's guidance for this kit lets ratios up to 220 stand, and sign-off's
   antenna check passes; we have not traced the nets through the macros or
-    repaired them. Sign-off's DRC treats the macros as black boxes. The
-  stricter deck has not been run on release 1.3's GDS.
+  repaired them. Sign-off's DRC treats the macros as black boxes. On release
+  1.3.1's filled GDS (`make kit-decks`' script on release-1.3.1-b's build) it
+  finds four such gates, three in `u_matrix_store` and one in `u_history`,
+  at 205.4 to 205.8 and one at 228.9, which is over the 220 that sign-off's
+  guidance lets stand (`runs/release_1_3_1.rst`). Not repaired.
 - The LEF abstract gives each signal pin its net's partial metal and cut
   areas inside the block, the drivers' and diodes' diffusion and the gate
   area that it reaches (`doc/integration.rst`, Pins), but no cumulative
@@ -203,6 +212,13 @@ Nothing is on the pending list, and `signoff/pending` does not exist. What remai
   not model the capture ring's re-arming at completion.
 - A late set-up completes, and `apb_irq` rises, once the new pair has been
   stepped, about 17 cycles a pass later than in release 1.2.
+- After a field of exactly K segments the next field's field-sync strobe
+  repeats the words of strobe K - 1, and its strobes 1 to K - 1 carry the pair
+  one segment behind, because strobe K - 1 leaves the values where a late
+  strobe K would repeat them. The specification states it (Timeline). Input:
+  K = 50, one symbol a cycle, 512-symbol segments, fields of 60, 120, 60, 50
+  and 60 segments (run `missed` holds the repeat; a scratch probe showed the
+  index). Fields of fewer than K segments keep the index.
 - Release 1.1's timing models cover the functional mode only; for scan
   timing the chip times the block flat from the netlist, SPEF and shift SDC.
   Release 1.2 adds shift models, committed from run release-1.2-a with the
@@ -238,8 +254,9 @@ the ECO rounds' slew report reader (`make check-slew-report-fault`). It took 19.
 clean clone of commit 5f4acf9 with an empty HOME, on the replaced machine,
 while run release-1.1-c was building beside it, and 21.0 minutes at 773be97
 beside the release sign-off run (11.6 minutes at fb4ecfb on the earlier
-machine), 13.5 minutes at c16198e at `nice 10` beside two sign-off runs, and 18.6
-minutes at f19d1a7 at `nice 10` beside two flows.
+machine), 13.5 minutes at c16198e at `nice 10` beside two sign-off runs, 18.6
+minutes at f19d1a7 and 10.0 minutes at f733148, each at `nice 10` beside two
+flows.
 
 Other targets, all under `build/lambro_ce/` with one checkpoint per stage:
 
