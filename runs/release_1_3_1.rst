@@ -295,6 +295,19 @@ The one at 228.9 is over the 220 that sign-off's guidance for this kit lets
 stand. Sign-off's ``antenna`` check passed on the same GDS. The nets were
 not traced through the macros and not repaired.
 
+``release-1.3.1-c``, the other checkout, pulled a3924bc, reran the third
+round and the stages after it, pulled 8c142c7 and ran ``make signoff``
+without ``--record``, so that sign-off compares the figures with the
+committed record and rebuilds the views against the committed ones. Our own
+checks passed, and sign-off gave:
+
+::
+
+   SIGNOFF PASS lambro_ce: 31 passed; not applicable: frozen, levels, faults
+
+with rebuilt (6 of 6) and record (17 of 17) passed, goals 3 of 3, and
+``git status`` clean afterwards. Its figures equal release-1.3.1-b's.
+
 Not done
 --------
 

@@ -386,3 +386,16 @@ without fill.
      - 65,060
      - 1,000,805
      - release_1_3_1.rst
+   * - release-1.3.1-c
+     - release-1.3.1-a's checkout and build, a3924bc pulled for the third
+       ECO round, then 8c142c7
+     - third ECO round again, sign-off run with the record compared,
+       SIGNOFF PASS (record 17 of 17, rebuilt 6 of 6)
+     - +0.356
+     - 0
+     - +0.078
+     - 0
+     - 0
+     - 65,060
+     - 1,000,805
+     - release_1_3_1.rst

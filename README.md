@@ -30,17 +30,20 @@ limits and each from an empty `build/` (a link to a new, empty folder), ran
 the flow side by side on 8 threads each and were equal byte for byte at every
 checkpoint, the filled GDS and every view (the SPEFs but for their date
 line). Sign-off passed on that layout (release-1.3.1-a), but the timing bound
-with fill read hold -0.027 ns at the slow corner on two scan data pins.
+with fill read hold -0.027 ns at the slow corner at two endpoints, the worst
+a scan data pin.
 Commit a3924bc gives the third ECO round the bound's own model of the slow
 corner; both checkouts pulled it and reran only the third round and the
 stages after it. Run release-1.3.1-b then ran `make update-views` and `make
 signoff SIGNOFF_FLAGS=--record`, whose views and record are committed with
-this release.
+this release, and release-1.3.1-c pulled that commit and ran `make signoff`,
+which compares the record and rebuilds the views.
 
 | run | checkout | result |
 |---|---|---|
 | release-1.3.1-a | 10-character path, commit 3552d90, empty `build/`, `make update-views`, `--record` | `SIGNOFF PASS lambro_ce: 30 passed; not applicable: frozen, levels, faults, record`, on the layout before a3924bc |
 | release-1.3.1-b | 48-character path, commit 3552d90, empty `build/`, a3924bc pulled for the third ECO round, `make update-views`, `--record` | `SIGNOFF PASS lambro_ce: 30 passed; not applicable: frozen, levels, faults, record` |
+| release-1.3.1-c | release-1.3.1-a's checkout, a3924bc pulled for the third ECO round, then 8c142c7 pulled, `make signoff` | `SIGNOFF PASS lambro_ce: 31 passed; not applicable: frozen, levels, faults` |
 
 The two builds were again equal byte for byte after the third round. From an
 empty `build/` to the views took 2 hours 18 minutes on 8 threads with the
@@ -256,7 +259,7 @@ while run release-1.1-c was building beside it, and 21.0 minutes at 773be97
 beside the release sign-off run (11.6 minutes at fb4ecfb on the earlier
 machine), 13.5 minutes at c16198e at `nice 10` beside two sign-off runs, 18.6
 minutes at f19d1a7 and 10.0 minutes at f733148, each at `nice 10` beside two
-flows.
+flows, and 12.3 minutes at 9ed1cf3 at `nice 10` beside a sign-off run.
 
 Other targets, all under `build/lambro_ce/` with one checkpoint per stage:
 
